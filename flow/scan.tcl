@@ -1,0 +1,197 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# scan flops in the design, and whether global placement has run yet
+set scan_flops {}
+set plain_flops {}
+set placed 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^SDF[HL]x} $master_name]} {
+    lappend scan_flops $inst
+    if {[$inst isPlaced]} {
+      set placed 1
+    }
+  } elseif {[regexp {^DFF[HL]QNx[123]_} $master_name]} {
+    lappend plain_flops $inst
+  }
+}
+
+proc connect_pin {inst pin net} {
+  [$inst findITerm $pin] connect $net
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A net's clock root is found back through buffers, inverters and clock gates, at a clock mux or a port.
+proc clock_root {net} {
+  global clock_roots
+  set start [$net getName]
+  if {[info exists clock_roots($start)]} {
+    return $clock_roots($start)
+  }
+  set root ""
+  while {$root eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set root [$net getName]
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {clock_mux\.} [$driver getName]]} {
+      set root [regsub {\.u_[a-z_]+$} [$driver getName] ""]
+    } elseif {[regexp {^ICG} $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set root [$driver getName]
+    }
+  }
+  set clock_roots($start) $root
+  return $root
+}
+
+if {!$placed && [llength $scan_flops] == 0} {
+  # After the floorplan every plain flop becomes its scan twin, with its name, drive, threshold and nets.
+  # The reset synchronizers use the asynchronous flop, which has no twin, so they stay out of the chains.
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  foreach inst $plain_flops {
+    regexp {^DFF([HL])QNx([123])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> edge drive vt
+    set master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$vt"]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $nets {
+      if {$net != "NULL"} {
+        connect_pin $scan_inst $pin $net
+      }
+    }
+    connect_pin $scan_inst SE $scan_enable
+  }
+  puts "scan: [llength $plain_flops] flops swapped for scan flops"
+
+  # the exceptions on the old cells went with them
+  read_sdc $::env(IBUF_SDC)
+
+} elseif {$placed} {
+  # After global placement the chains are laid by location, domain by domain, and cut into equal lengths.
+  set chains $::env(SCAN_CHAINS)
+  set limit $::env(SCAN_CHAIN_LIMIT)
+  set first_stage {sync\.stage\\?\[0\\?\]}
+  set strip [ord::microns_to_dbu 5.0]
+
+  foreach inst $scan_flops {
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {$x / $strip}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend domains($root) [list $column $key $inst]
+  }
+
+  # small domains first by name and the core domain last, each as a serpentine over 5 um columns
+  set order {}
+  foreach root [lsort -dictionary [array names domains]] {
+    if {[llength $domains($root)] > [llength $scan_flops] / 2} {
+      set core_root $root
+    } else {
+      lappend order $root
+    }
+  }
+  lappend order $core_root
+  set sequence {}
+  foreach root $order {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $domains($root)]] {
+      lappend sequence [list [lindex $entry 2] $root]
+    }
+  }
+  set length [expr {([llength $sequence] + $chains - 1) / $chains}]
+  if {$length > $limit} {
+    utl::warn FLW 910 "scan chains of $length flops exceed the limit of $limit"
+  }
+
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $sequence [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+    # A chain must not end on the first stage of a synchronizer, so such a tail trades places
+    # with the nearest member before it that is not one.
+    set last [expr {[llength $members] - 1}]
+    if {[regexp $first_stage [[lindex $members $last 0] getName]]} {
+      for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        if {![regexp $first_stage [[lindex $members $index 0] getName]]} {
+          set tail [lindex $members $last]
+          lset members $last [lindex $members $index]
+          lset members $index $tail
+          break
+        }
+      }
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net == "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    set previous ""
+    set lockups 0
+    foreach member $members {
+      lassign $member inst root
+      if {$previous ne "" && $root ne [lindex $previous 1]} {
+        # lockup latch on the launching clock, open while it is low, where the chain changes domain
+        set source [lindex $previous 0]
+        set name "scan_lockup_${chain}_$lockups"
+        set latch [odb::dbInst_create $block $latch_master $name]
+        connect_pin $latch D $net
+        connect_pin $latch CLK [[$source findITerm CLK] getNet]
+        set net [odb::dbNet_create $block $name]
+        connect_pin $latch Q $net
+        set location [$source getLocation]
+        $latch setLocation [lindex $location 0] [lindex $location 1]
+        $latch setPlacementStatus PLACED
+        incr lockups
+      }
+      connect_pin $inst SI $net
+      set net [pin_net $inst QN]
+      set previous $member
+    }
+
+    # the output port loses the constant that the RTL gave it
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$old != "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+    puts $report [list $chain [llength $members] $lockups [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
+  }
+  close $report
+  global_connect
+  read_sdc $::env(IBUF_SDC)
+  puts "scan: [llength $sequence] flops in $chains chains of up to $length"
+}
