@@ -1,7 +1,7 @@
 module dalkeith_ibuf
   import ibuf_pkg::*;
 #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 2
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
