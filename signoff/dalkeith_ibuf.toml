@@ -1,0 +1,106 @@
+include = "signoff/dalkeith_ibuf.limits.toml"
+design = "design.json"
+patience = 2
+
+[vars]
+results = "build/flow/results/asap7/dalkeith_ibuf/base"
+synth = "build/flow/synth/base/dalkeith_ibuf.v"
+
+[files]
+synth = "$synth"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros, with the project's own simulation models
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in each clock that they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_lane.u_write.write_gray", "g_lane*.u_lane.u_read.read_gray"]
+stages = 3
+reason = "Gray-coded lane store pointers, each taken by a three-stage synchronizer in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_rx_reset_sync.stage[1]", "g_lane*.u_lane.u_write.overflow", "g_lane*.u_lane.clear_request",
+        "g_lane*.u_lane.u_write.u_clear_sync.stage[1]"]
+reason = "lane reset status, sticky overflow and the four-phase overflow clear, each a level taken by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_regs.acknowledge", "u_core_reset_sync.stage[1]"]
+reason = "register request and acknowledge of the four-phase handshake, and the core reset seen by the slave, each a level taken by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_lane.u_write.header*"]
+reason = "sync header array, fetched only for entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_addr", "u_ahb.request_write", "u_ahb.request_wdata", "u_regs.response_rdata"]
+reason = "address, write data and read data, held from before their request or acknowledge rises until it falls"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and both test controls are low in functional operation"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
+         "hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are handled alike, and no register has a field above bit 23"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+# power, from the sustained workload
+# the feed points are an estimate until the bump map is known: bumps on a 50 um checkerboard of VDD and VSS, each
+# feeding the M9 straps of its net that a 16 um pad covers. Straps lie at x = 4.16 + 10.8k um (VSS) and
+# 6.304 + 10.8k um (VDD) from the power grid, so the points stay on them while the core keeps its origin.
+[power]
+workload = "test=workload"
+mode = "func"
+sources.VDD = [["M9", 17.104, 30.0], ["M9", 17.104, 130.0], ["M9", 60.304, 80.0], ["M9", 71.104, 80.0],
+  ["M9", 60.304, 180.0], ["M9", 71.104, 180.0], ["M9", 114.304, 30.0], ["M9", 125.104, 30.0], ["M9", 114.304, 130.0],
+  ["M9", 125.104, 130.0], ["M9", 168.304, 80.0], ["M9", 168.304, 180.0], ["M9", 211.504, 30.0],
+  ["M9", 222.304, 30.0], ["M9", 211.504, 130.0], ["M9", 222.304, 130.0], ["M9", 265.504, 80.0],
+  ["M9", 265.504, 180.0], ["M9", 319.504, 30.0], ["M9", 319.504, 130.0]]
+sources.VSS = [["M9", 14.960, 80.0], ["M9", 25.760, 80.0], ["M9", 14.960, 180.0], ["M9", 25.760, 180.0],
+  ["M9", 68.960, 30.0], ["M9", 68.960, 130.0], ["M9", 112.160, 80.0], ["M9", 122.960, 80.0], ["M9", 112.160, 180.0],
+  ["M9", 122.960, 180.0], ["M9", 166.160, 30.0], ["M9", 166.160, 130.0], ["M9", 220.160, 80.0],
+  ["M9", 220.160, 180.0], ["M9", 263.360, 30.0], ["M9", 274.160, 30.0], ["M9", 263.360, 130.0],
+  ["M9", 274.160, 130.0], ["M9", 317.360, 80.0], ["M9", 317.360, 180.0]]
