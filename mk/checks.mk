@@ -1,0 +1,111 @@
+CHECK_BUILD ?= build/checks
+CHECK_VARIANT ?= $(or $(VARIANT),base)
+check_results := build/flow/results/asap7/dalkeith_ibuf/$(CHECK_VARIANT)
+check_reports := build/flow/reports/asap7/dalkeith_ibuf/$(CHECK_VARIANT)
+
+# inputs, the routed layout by default
+CHECK_DEF ?= $(check_results)/6_final.def
+CHECK_SPEF_SLOW ?= $(check_results)/6_final.spef
+CHECK_SPEF_FAST ?= $(check_results)/6_final.spef
+CHECK_NETLIST ?= $(check_results)/6_final.v
+CHECK_CHAIN_LIST ?= $(check_reports)/3_scan_chains.txt
+CHECK_FUNC_SDC ?= constraints/func.sdc
+CHECK_SHIFT_SDC ?= constraints/shift.sdc
+
+# targets that the sign-off command does not measure
+CLOCK_SKEW_LIMIT_PS := 60
+CLOCK_INSERTION_LIMIT_PS := 380
+GRAY_SPREAD_LIMIT_PS := 350
+GRAY_LAUNCH_LIMIT_PS := 700
+SLVT_LIMIT_PCT := 35
+
+# tools
+CHECK_SESSION ?= $(or $(pnr_script),openroad -no_splash -exit)
+SIMULATE ?= tools/simulate.sh
+CHECK_SECONDS ?= 1800
+check_vts := $(or $(ASAP7_USE_VT),LVT SLVT)
+check_platform := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+check_macros := $(or $(MACROS),fakeram7_256x256 fakeram7_256x32 fakeregfile_64x64)
+
+check_lefs := $(check_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(check_vts),$(check_platform)/lef/asap7sc7p5t_28_$(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(vt))))_1x_220121a.lef) \
+  $(foreach macro,$(check_macros),$(check_platform)/lef/$(macro).lef)
+
+# Liberty of one corner (SS or FF), one file for each group and threshold
+check_libs = $(foreach vt,$(check_vts),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(wildcard $(check_platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))) \
+  $(foreach macro,$(check_macros),$(check_platform)/lib/NLDM/$(macro).lib)
+
+# one layout session: script, mode, corner, SDC, report, log
+check_corner_lib = $(if $(filter slow,$(1)),SS,FF)
+check_corner_spef = $(if $(filter slow,$(1)),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST))
+layout_session = CHECK_LEFS="$(check_lefs)" CHECK_LIBS="$(call check_libs,$(call check_corner_lib,$(3)))" \
+  CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(call check_corner_spef,$(3)) CHECK_SDC=$(4) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+  CHECK_REPORT=$(5) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_PS) CHECK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_PS) \
+  CHECK_SPREAD_LIMIT=$(GRAY_SPREAD_LIMIT_PS) CHECK_LAUNCH_LIMIT=$(GRAY_LAUNCH_LIMIT_PS) \
+  timeout $(CHECK_SECONDS) $(CHECK_SESSION) scripts/$(1).tcl > $(6) 2>&1
+
+.PHONY: own-checks check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift check-cases
+
+own_checks := check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift
+
+# every check runs, and the first miss does not hide the others
+own-checks:
+	@status=0; for target in $(own_checks); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; done; \
+	  if [ $$status -eq 0 ]; then echo "own checks: all passed"; else echo "own checks: some failed"; fi; exit $$status
+
+# one session whose report joins a combined one: script, mode, corner, combined report
+check_sdc_func = $(CHECK_FUNC_SDC)
+check_sdc_shift = $(CHECK_SHIFT_SDC)
+collect_session = report=$(CHECK_BUILD)/$(1)_$(2)_$(3).rpt; rm -f $$report; \
+  $(call layout_session,$(1),$(2),$(3),$(check_sdc_$(2)),$$report,$(CHECK_BUILD)/$(1)_$(2)_$(3).log); result=$$?; \
+  if [ $$result -ne 0 ]; then status=1; fi; \
+  if [ -s $$report ]; then cat $$report >> $(4); echo >> $(4); \
+  else tail -n 5 $(CHECK_BUILD)/$(1)_$(2)_$(3).log; echo "$(1): mode $(2) at corner $(3) did not run (status $$result)"; fi;
+
+# skew and insertion per domain, func at both corners, scan_clk over every tree in shift
+check-clock-tree:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; rm -f $(CHECK_BUILD)/clock_tree.rpt; \
+	$(call collect_session,clock_tree,func,slow,$(CHECK_BUILD)/clock_tree.rpt) \
+	$(call collect_session,clock_tree,func,fast,$(CHECK_BUILD)/clock_tree.rpt) \
+	$(call collect_session,clock_tree,shift,slow,$(CHECK_BUILD)/clock_tree.rpt) \
+	$(call collect_session,clock_tree,shift,fast,$(CHECK_BUILD)/clock_tree.rpt) \
+	if [ -s $(CHECK_BUILD)/clock_tree.rpt ]; then cat $(CHECK_BUILD)/clock_tree.rpt; fi; exit $$status
+
+# the per-bus Gray pointer report of the hand-off
+check-gray:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; rm -f $(CHECK_BUILD)/gray_report.rpt; \
+	$(call collect_session,gray_report,func,slow,$(CHECK_BUILD)/gray_report.rpt) \
+	$(call collect_session,gray_report,func,fast,$(CHECK_BUILD)/gray_report.rpt) \
+	if [ -s $(CHECK_BUILD)/gray_report.rpt ]; then cat $(CHECK_BUILD)/gray_report.rpt; fi; exit $$status
+
+check-vt-share:
+	@mkdir -p $(CHECK_BUILD)
+	python3 scripts/vt_share.py $(CHECK_DEF) --limit $(SLVT_LIMIT_PCT) --report $(CHECK_BUILD)/vt_share.rpt
+
+check-latency:
+	SIMULATE=$(SIMULATE) scripts/latency.sh $(CHECK_BUILD)/latency
+
+check-xcheck:
+	SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_BUILD)/xcheck
+
+check-scan-shift:
+	SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/scan $(CHECK_CHAIN_LIST)
+
+# Each check must miss on its bad input in tests/cases (status 1), not merely fail to run (status 2).
+expect_miss = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$$?; \
+  if [ $$status -eq 1 ]; then echo "case $(1): missed as expected"; \
+  else echo "case $(1): status $$status, not the expected miss"; tail -n 5 $(CHECK_BUILD)/cases/$(1).log; failed=1; fi
+
+check-cases:
+	@mkdir -p $(CHECK_BUILD)/cases
+	@failed=0; \
+	$(call expect_miss,clock_late_source,$(call layout_session,clock_tree,func,slow,tests/cases/clock_late_source.sdc,$(CHECK_BUILD)/cases/clock_late_source.rpt,$(CHECK_BUILD)/cases/clock_late_source.session.log)); \
+	$(call expect_miss,gray_slow_bit,$(call layout_session,gray_report,func,slow,tests/cases/gray_slow_bit.sdc,$(CHECK_BUILD)/cases/gray_slow_bit.rpt,$(CHECK_BUILD)/cases/gray_slow_bit.session.log)); \
+	$(call expect_miss,slvt_heavy,python3 scripts/vt_share.py tests/cases/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --report $(CHECK_BUILD)/cases/slvt_heavy.rpt); \
+	$(call expect_miss,latency_tready_low,SIMULATE=$(SIMULATE) scripts/latency.sh $(CHECK_BUILD)/cases/latency $$(cat tests/cases/latency_tready_low.args)); \
+	$(call expect_miss,xcheck_no_core_reset,SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_BUILD)/cases/xcheck $$(cat tests/cases/xcheck_no_core_reset.args)); \
+	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
+	exit $$failed
