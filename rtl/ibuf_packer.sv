@@ -152,6 +152,7 @@ module ibuf_packer (
   logic        cut_held;
   logic        release_held;
   logic        suppress;
+  logic        giant_spill;
 
   assign new_frame = word_q & sof_q;
   assign word_frame = new_frame ? frame_id + 2'd1 : frame_id;
@@ -159,14 +160,16 @@ module ibuf_packer (
   assign zero_bytes = (nbytes_q == 4'd0);
   assign need_entry = !has_fill || new_frame;
   assign no_room = (count == 2'd3);
-  assign write_word = take && !zero_bytes && !(need_entry && no_room);
+  // a giant whose passing word would open a new cell ends on the held full cell, so it never takes a 25th cell
+  assign giant_spill = take && giant && !zero_bytes && need_entry && has_held && !new_frame;
+  assign write_word = take && !zero_bytes && !(need_entry && no_room) && !giant_spill;
   assign target = need_entry ? tail : fill_index;
   assign target_word = need_entry ? 3'd0 : fill_word;
   assign known_error = err_q | runt | giant;
   assign close_giant = write_word && giant;
   assign close_end = take && eof_q;
   assign close_full = write_word && (target_word == 3'd7);
-  assign cut_held = take && !zero_bytes && need_entry && no_room && has_held && !new_frame;
+  assign cut_held = (take && !zero_bytes && need_entry && no_room && has_held && !new_frame) || giant_spill;
   assign release_held = write_word && need_entry && has_held && !new_frame;
 
   // a word of a frame refused in this cycle is placed as usual and then undone, which keeps the refusal
