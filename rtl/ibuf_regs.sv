@@ -46,8 +46,8 @@ module ibuf_regs
   input  logic [31:0]               stat_data
 );
 
-  // one cell may stay parked in each bank's free list and four more wait in the egress slots; guarantees reset to 0
-  localparam int POOL_LIMIT_RESET = 1016 - 4 * 96 - 4 * 24;
+  // one cell may stay parked in each bank's free list, and lossy guarantees reset to 0
+  localparam int POOL_LIMIT_RESET = 1020 - 4 * 96 - 4 * 24;
   localparam logic [2:0] TOP_CLASS = 3'(NUM_CLASSES - 1);
   localparam logic [7:0] LOSSLESS_RESET = 8'(1 << (NUM_CLASSES - 1));
   localparam logic [31:0] ID_VALUE = {16'h1B0F, 8'(NUM_CLASSES), 8'h01};

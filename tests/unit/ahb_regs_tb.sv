@@ -5,7 +5,7 @@ module ahb_regs_tb #(
 );
 
   localparam logic [2:0] TOP_CLASS = 3'(NUM_CLASSES - 1);
-  localparam int POOL_LIMIT_RESET = 1016 - 4 * 96 - 4 * 24;
+  localparam int POOL_LIMIT_RESET = 1020 - 4 * 96 - 4 * 24;
 
   // clocks and resets
   logic core_clk = 1'b0;
