@@ -126,9 +126,9 @@ second review of the revised design.
        pool count. At a GUARANTEE of 4 each lossy class can reach 27 cells, 756 at NUM_CLASSES = 8, which with four
        lossless classes at 96 exceeds the 1,024 cells.
      - serious
-     - The largest legal POOL_LIMIT is 1,016 cells (one may stay parked in each bank's free list and four beats wait
-       in egress) less the lossless limits, GUARANTEE + 23 for each lossy class with a guarantee, and four frames of
-       24 cells. GUARANTEE resets to 0 and POOL_LIMIT to 536.
+     - The largest legal POOL_LIMIT is 1,020 cells (one may stay parked in each bank's free list) less the lossless
+       limits, GUARANTEE + 23 for each lossy class with a guarantee, and four frames of
+       24 cells. GUARANTEE resets to 0 and POOL_LIMIT to 540.
      - admission (guarantees filled with the pool at its limit), regs (reset values)
    * - DR-18
      - With two cell registers a packer overflowed when all four ports finished 65-byte frames together, because the

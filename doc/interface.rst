@@ -325,7 +325,7 @@ The registers are reset by core_rst_n only. Bits not listed read 0.
    * - 0x00C
      - POOL_LIMIT
      - [10:0]
-     - 536
+     - 540
      - RW
      - shared-pool limit in cells for lossy classes above their guarantee
    * - 0x010
