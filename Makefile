@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 IBUF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-THREADS ?= 6
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 

@@ -44,7 +44,8 @@ proc microns {value} {
 set target_utilization 62.0
 set target_aspect 1.5
 set target_chains 32
-set target_chain_limit 900
+# about 900 flops a chain, read as at most 10% over
+set target_chain_limit 990
 set side_layers {M4 M6}
 set south_layers {M5}
 

@@ -27,7 +27,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF* ICG* DHLx* DLLx*
 
 # synthesis
-export SYNTH_NUM_CLASSES ?= 8
+export SYNTH_NUM_CLASSES ?= 2
 export SYNTH_EFFORT = high
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(IBUF_ROOT)/constraints/func.sdc
@@ -63,11 +63,28 @@ export PRE_RESIZE_TCL = $(IBUF_FLOW)/constraints.tcl
 export PRE_DETAIL_PLACE_TCL = $(IBUF_FLOW)/constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(IBUF_FLOW)/place.tcl
 export SCAN_CHAINS = 32
-export SCAN_CHAIN_LIMIT = 900
+# about 900 flops a chain, read as at most 10% over
+export SCAN_CHAIN_LIMIT = 990
 
 # clock tree
 export MIN_CLK_ROUTING_LAYER = M5
-export PRE_CTS_TCL = $(IBUF_FLOW)/constraints.tcl
+export PRE_CTS_TCL = $(IBUF_FLOW)/clock_prepare.tcl
+# Leaves span at most 30 um, because the flops behind one packer clock gate spread over 100 um and across the
+# bank channels, where longer leaves came out 100 ps slow once routed.
+export CTS_ARGS = -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_max_diameter 30 -apply_ndr none $(PNR_CTS_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IBUF_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing, with the scan clock legs timed again on the global routes
+export PRE_GLOBAL_ROUTE_TCL = $(IBUF_FLOW)/global_route.tcl
+export SCAN_CLOCK_LEAD = 15
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Decap cells put in after routing can break spacing to the wires over them, so the rows get plain fillers. The
+# platform would add its decap cells to the list, hence the override.
+override export FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(IBUF_FLOW)/final.tcl

@@ -1,8 +1,126 @@
+set block [ord::get_db_block]
+
+# core mux free to move again
+[$block findInst u_core_clock_mux.u_mux] setPlacementStatus PLACED
+
+# Nets of a tree, found from its root through the tree's buffers but never through a clock gate, each with the
+# place of its driver, one load pin and whether registers hang on it.
+proc tree_nets {root} {
+  set nets {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set driver ""
+      set load ""
+      set registers 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          continue
+        }
+        if {[regexp {^BUF} [$master getName]] && $pin eq "A"} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]] && $pin eq "CLK"} {
+          incr registers
+        }
+        if {![$master isBlock]} {
+          set load [[$iterm getInst] getName]/$pin
+        }
+      }
+      if {$driver ne "" && $load ne ""} {
+        set box [$driver getBBox]
+        lappend nets [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                        [get_property [get_pins $load] arrival_max_rise] $registers]
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+# Each macro clock pin gets a buffer of its own beside it, fed from the branch of its tree whose arrival, with
+# the wire to the buffer and the buffer itself, clocks the macro about 40 ps before its registers. That covers the
+# 50 ps hold time of its inputs on paths one flop long, where a leaf of its own would have needed thousands of
+# hold buffers.
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set macro_lead 40.0
+set buffer_delay 25.0
+set wire_delay 0.25
+set count 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst pin root_name
+  if {![info exists branches($root_name)]} {
+    set branches($root_name) [tree_nets [$block findNet $root_name]]
+    set total 0.0
+    set leaves 0
+    foreach branch $branches($root_name) {
+      if {[lindex $branch 4] > 0} {
+        set total [expr {$total + [lindex $branch 3]}]
+        incr leaves
+      }
+    }
+    set targets($root_name) [expr {$total / max(1, $leaves) - $macro_lead}]
+  }
+  set target $targets($root_name)
+
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  # branches within 40 um first, so that no stub slows a branch, then within 80 um and so on
+  set best ""
+  for {set reach 40.0} {$best eq "" && $reach < 1000.0} {set reach [expr {2 * $reach}]} {
+    foreach branch $branches($root_name) {
+      lassign $branch net driver_x driver_y arrival
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      set expected [expr {$arrival + $wire_delay * $distance + $buffer_delay}]
+      if {$distance <= $reach && ($best eq "" || abs($expected - $target) < abs([lindex $best 1] - $target))} {
+        set best [list $net $expected $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 920 "no branch of the tree under $root_name for [$inst getName]/$pin"
+  }
+
+  # the buffer stands just outside the macro's halo, level with the pin
+  set box [$inst getBBox]
+  set outside [ord::microns_to_dbu 1.62]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -$outside - [$macro_buffer getWidth] : $outside}]
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$count]
+  [$buffer findITerm A] connect [lindex $best 0]
+  set net [odb::dbNet_create $block macro_clock_$count]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$x + $side}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s from %s, expected at %.1f ps for %.1f, %.1f um away" [$inst getName] $pin \
+          [[lindex $best 0] getName] [lindex $best 1] $target [lindex $best 2]]
+  incr count
+}
+detailed_placement
+
+source $::env(IBUF_FLOW)/scan_clock.tcl
+global_connect
+
 # Port budgets count from the mean clock arrival, which the constraints can read only once the tree
 # exists, so they are read again here and timing is repaired after that.
 set ::clock_tree_built 1
 read_sdc $::env(IBUF_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+report_clock_skew -digits 1
+
+# Hold repair may use the delay cells that the platform bars, because one of them stands for several buffers on
+# the scan chain hops, where most of the hold repair lies.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+# Hold is repaired here without margin, which the repair on global routes adds where the wires are nearer
+# their final form.
+repair_timing_helper -hold_margin 0
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

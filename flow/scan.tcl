@@ -134,15 +134,19 @@ if {!$placed && [llength $scan_flops] == 0} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $sequence [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
-    # A chain must not end on the first stage of a synchronizer, so such a tail trades places
-    # with the nearest member before it that is not one.
-    set last [expr {[llength $members] - 1}]
-    if {[regexp $first_stage [[lindex $members $last 0] getName]]} {
-      for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        if {![regexp $first_stage [[lindex $members $index 0] getName]]} {
-          set tail [lindex $members $last]
-          lset members $last [lindex $members $index]
-          lset members $index $tail
+    # A synchronizer's first stage must feed only its second, so it neither ends a chain nor comes right before
+    # a lockup latch. Such a member trades places with the nearest one before it in its own domain.
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      lassign [lindex $members $index] inst root
+      set next_root [lindex $members [expr {$index + 1}] 1]
+      if {![regexp $first_stage [$inst getName]] || $next_root eq $root} {
+        continue
+      }
+      for {set other [expr {$index - 1}]} {$other >= 0 && [lindex $members $other 1] eq $root} {incr other -1} {
+        if {![regexp $first_stage [[lindex $members $other 0] getName]]} {
+          set moved [lindex $members $index]
+          lset members $index [lindex $members $other]
+          lset members $other $moved
           break
         }
       }
@@ -165,7 +169,7 @@ if {!$placed && [llength $scan_flops] == 0} {
         set latch [odb::dbInst_create $block $latch_master $name]
         connect_pin $latch D $net
         connect_pin $latch CLK [[$source findITerm CLK] getNet]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_q]
         connect_pin $latch Q $net
         set location [$source getLocation]
         $latch setLocation [lindex $location 0] [lindex $location 1]

@@ -29,8 +29,12 @@ config_names := $(shell sed -n 's/^\(override \)\{0,1\}export \([A-Za-z0-9_]*\).
 synth_names := DESIGN_NAME ASAP7_USE_VT MACROS DONT_USE_CELLS SYNTH_%
 place_names := PLACE_% GPL_% CELL_PAD_% DETAIL_PLACEMENT_ARGS ENABLE_DPO DPO_% %_GLOBAL_PLACE_TCL %_RESIZE_TCL %_DETAIL_PLACE_TCL SCAN_CHAIN%
 cts_names := CTS_% %_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_CLK_ROUTING_LAYER
-route_names := %_GLOBAL_ROUTE_TCL %_DETAIL_ROUTE_TCL GLOBAL_ROUTE_ARGS DETAILED_ROUTE_% ROUTING_LAYER_ADJUSTMENT SKIP_ANTENNA_%
-floorplan_names := $(filter-out $(synth_names) $(place_names) $(cts_names) $(route_names),$(config_names))
+grt_names := %_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR SCAN_CLOCK_LEAD
+droute_names := %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_%
+fill_names := FILL_CELLS %_FILLCELL_TCL
+finish_names := %_FINAL_REPORT_TCL %_DENSITY_FILL_TCL USE_FILL GDS_%
+later_names := $(cts_names) $(grt_names) $(droute_names) $(fill_names) $(finish_names)
+floorplan_names := $(filter-out $(synth_names) $(place_names) $(later_names),$(config_names))
 settings = $(foreach name,$(filter $(1),$(config_names)),$(name)=$($(name)))
 
 .PHONY: FORCE
@@ -38,14 +42,14 @@ FORCE:
 
 # synthesis
 $(stamps)/synth.sum: FORCE
-	$(call content_stamp,$@,$(RTL_LIST) $(rtl_sources) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(call settings,$(synth_names)))
+	$(call content_stamp,$@,$(RTL_LIST) $(rtl_sources) $(SDC_FILE) tools/synth.tcl,$(call settings,$(synth_names)) $(call synth_command,$(synth_dir)/synth))
 
 $(netlist): $(stamps)/synth.sum
 	@mkdir -p $(synth_dir)
 	@echo "synthesis of $(DESIGN_NAME) into $@"
 	@DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(synth_dir) \
 	  SYNTH_THREADS=$(THREADS) SYNTH_VT="$(ASAP7_USE_VT)" SYNTH_MACROS="$(MACROS)" \
-	  SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FILE) \
+	  SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FILE) SYNTH_STAGES=$(synth_dir)/stages \
 	  $(call synth_command,$(synth_dir)/synth) > $(synth_dir)/synth.log 2>&1 \
 	  || { tail -n 40 $(synth_dir)/synth.log; exit 1; }
 	@awk -f $(IBUF_ROOT)/mk/cell_summary.awk $(synth_dir)/synth_cells.txt | tee $(synth_dir)/synth_summary.txt
@@ -92,26 +96,109 @@ place-reports: $(reports)/3_place_timing.rpt $(reports)/3_place.png
 check-floorplan: $(results)/3_place.odb
 	$(orfs) run RUN_SCRIPT=$(IBUF_FLOW)/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
 
-# later stages of the same flow
+# clock tree with timing repair, then the scan clock legs timed in shift mode
 $(stamps)/cts.sum: $(stamps)/place.sum FORCE
-	$(call content_stamp,$@,$(stamps)/place.sum $(wildcard flow/cts.tcl) flow/constraints.tcl,$(call settings,$(cts_names)))
+	$(call content_stamp,$@,$(stamps)/place.sum flow/clock_prepare.tcl flow/cts.tcl flow/scan_clock.tcl \
+	  flow/scan_clock_trim.tcl flow/constraints.tcl constraints/shift.sdc,$(call settings,$(cts_names)))
 
 $(results)/4_cts.odb: $(stamps)/cts.sum | $(results)/3_place.odb
-	$(orfs) do-cts
+	$(orfs) do-4_1_cts
+	$(orfs) run RUN_SCRIPT=$(IBUF_FLOW)/scan_clock_trim.tcl RUN_LOG_NAME_STEM=4_2_scan_clock \
+	  TRIM_INPUT=4_1_cts.odb TRIM_OUTPUT=4_cts.odb
 
-$(stamps)/route.sum: $(stamps)/cts.sum FORCE
-	$(call content_stamp,$@,$(stamps)/cts.sum $(wildcard flow/route.tcl),$(call settings,$(route_names)))
+# global route with its repairs and the scan clock legs timed again, detailed route with antenna repair, and
+# filler cells
+$(stamps)/grt.sum: $(stamps)/cts.sum FORCE
+	$(call content_stamp,$@,$(stamps)/cts.sum flow/global_route.tcl flow/scan_clock_trim.tcl,$(call settings,$(grt_names)))
 
-$(results)/5_route.odb: $(stamps)/route.sum | $(results)/4_cts.odb
-	$(orfs) do-route
+$(results)/5_1_grt.odb: $(stamps)/grt.sum | $(results)/4_cts.odb
+	$(orfs) do-5_1_grt
+	$(orfs) run RUN_SCRIPT=$(IBUF_FLOW)/scan_clock_trim.tcl RUN_LOG_NAME_STEM=5_1_scan_clock \
+	  TRIM_INPUT=5_1_grt.odb TRIM_OUTPUT=5_1_grt.odb
 
-$(results)/6_final.gds: $(results)/5_route.odb
+$(stamps)/droute.sum: $(stamps)/grt.sum FORCE
+	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks),$(call settings,$(droute_names)) $(pnr_variables))
+
+$(results)/5_2_route.odb: $(stamps)/droute.sum | $(results)/5_1_grt.odb
+	$(orfs) do-5_2_route
+
+$(stamps)/fill.sum: $(stamps)/droute.sum FORCE
+	$(call content_stamp,$@,$(stamps)/droute.sum,$(call settings,$(fill_names)))
+
+$(results)/5_route.odb: $(stamps)/fill.sum | $(results)/5_2_route.odb
+	$(orfs) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and parasitics, then the merged GDS
+$(stamps)/finish.sum: $(stamps)/fill.sum FORCE
+	$(call content_stamp,$@,$(stamps)/fill.sum flow/final.tcl,$(call settings,$(finish_names)))
+
+$(results)/6_final.def: $(stamps)/finish.sum | $(results)/5_route.odb
 	$(orfs) do-finish
 
-.PHONY: cts route gds
+$(results)/6_final.gds: $(results)/6_final.def
+	$(orfs) do-gds
+
+$(reports)/6_final.png: $(results)/6_final.def
+	DEF_FILE=$(abspath $<) IMAGE_DIR=$(abspath $(reports)) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit $(IBUF_FLOW)/picture.tcl > $(reports)/6_final_picture.log 2>&1 \
+	  || { tail -n 20 $(reports)/6_final_picture.log; exit 1; }
+
+.PHONY: cts grt route finish gds final-picture
+final-picture: $(reports)/6_final.png
 cts: $(results)/4_cts.odb
+grt: $(results)/5_1_grt.odb
 route: $(results)/5_route.odb
+finish: $(results)/6_final.def
 gds: $(results)/6_final.gds
+
+# router markers, unrouted nets, macros, supplies and slack held against the pending list
+.PHONY: check-route
+check-route: $(results)/5_route.odb
+	$(orfs) run RUN_SCRIPT=$(IBUF_FLOW)/check_route.tcl RUN_LOG_NAME_STEM=5_check_route
+
+# constraints and taps of the placed design, judged by the sign-off command
+.PHONY: early-signoff
+early-signoff: $(results)/3_place.odb.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+# the last netlist of the flow against the RTL
+.PHONY: equivalence
+equivalence: $(results)/6_final.def
+	THREADS=$(THREADS) $(equivalence_command) $(results)/6_final.v $(FLOW_BUILD)/equivalence $(synth_dir)/stages
+
+# hand-off views of the routed block
+handoff := build/handoff
+handoff_tag_slow := SS
+handoff_tag_fast := FF
+handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(handoff)/views.sdc: $(SDC_FILE)
+	@mkdir -p $(handoff)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(handoff)/$(DESIGN_NAME)_%.lib: $(results)/6_final.def $(handoff)/views.sdc $(IBUF_FLOW)/handoff.tcl
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$(handoff_tag_$*))" HANDOFF_DB=$(results)/6_final.odb \
+	  HANDOFF_SDC=$(handoff)/views.sdc HANDOFF_SPEF=$(results)/6_final.spef HANDOFF_LIB=$@ \
+	  $(if $(filter slow,$*),HANDOFF_LEF=$(handoff)/$(DESIGN_NAME).lef) \
+	  $(pnr_script) $(IBUF_FLOW)/handoff.tcl > $(handoff)/$*.log 2>&1 || { tail -n 20 $(handoff)/$*.log; exit 1; }
+
+$(handoff)/$(DESIGN_NAME).lef: $(handoff)/$(DESIGN_NAME)_slow.lib
+
+$(handoff)/$(DESIGN_NAME).gds: $(results)/6_final.gds
+	cp $< $@
+
+$(handoff)/$(DESIGN_NAME).%: $(results)/6_final.%
+	cp $< $@
+
+$(handoff)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc
+	cp $< $@
+
+.PHONY: handoff
+handoff: $(foreach corner,slow fast,$(handoff)/$(DESIGN_NAME)_$(corner).lib) $(handoff)/$(DESIGN_NAME).lef \
+  $(foreach kind,gds v spef def,$(handoff)/$(DESIGN_NAME).$(kind)) \
+  $(foreach mode,func shift,$(handoff)/$(DESIGN_NAME)_$(mode).sdc)
 
 .PHONY: clean-flow
 clean-flow:
@@ -125,4 +212,4 @@ $(1):
 	@exit 1
 endef
 
-CI_TARGETS += place-reports check-floorplan
+CI_TARGETS += place-reports check-floorplan early-signoff route check-route equivalence

@@ -1,0 +1,11 @@
+# The sign-off command and the project's own checks both run, and either one failing fails the target. The
+# checks are called through a variable, because a recipe line that names MAKE runs even under make -n, which
+# would start the whole sign-off run.
+own_checks_command = $(MAKE) --no-print-directory own-checks
+
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	  signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	  $(own_checks_command) || status=1; \
+	  exit $$status

@@ -1,0 +1,208 @@
+==================
+dalkeith-ibuf runs
+==================
+
+Each row is one run of the flow at full size, at ``NUM_CLASSES = 2``, from the clock tree on. Runs p1 to r6 used
+the RTL of 99,195 synthesized cells and r7 on that of 99,377. Slack is in ps at the
+slow corner for setup and at the fast corner for hold. Up to the clock tree it is read on estimated wires, and on
+routed runs on extracted wires, both corners annotated. Overflow is the global router's last count of tracks over
+capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
+area over the core. The records named in the last column tell what each run decided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 8 8 8 9 7 14 28
+
+   * - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - p1
+     - placement
+     - +44.7
+     - 0
+     - -15.2
+     - 
+     - 
+     - 46,714 (67%)
+     - ideal clocks, before the tree
+   * - c1
+     - clock tree
+     - 
+     - 
+     - -134.4
+     - 
+     - 
+     - 46,887 (67%)
+     - *Macro clock pins and hold repair*, stopped by the hold buffer limit
+   * - c2
+     - clock tree
+     - +27.4
+     - 0
+     - +9.8
+     - 
+     - 
+     - 46,845 (67%)
+     - *scan_clk balance in shift mode*, scan legs ran away
+   * - r1
+     - detailed route
+     - 
+     - 
+     - 
+     - 1,792
+     - 50
+     - 48,215 (69%)
+     - *The first route*, supply spacing on M8 and M9
+   * - r2
+     - GDS
+     - +1.6
+     - 0
+     - -3.1
+     - 2,363
+     - 0
+     - 48,048 (69%)
+     - *The first route*, first GDS, core skew 78.6 ps
+   * - r3
+     - GDS
+     - +43.3
+     - 0
+     - -8.1
+     - 1,322
+     - 0
+     - 48,544 (70%)
+     - *Gated leaves of the packer*, leaf estimate on M2 and M3
+   * - r4
+     - GDS
+     - -8.7
+     - 
+     - -12.1
+     - 897
+     - 0
+     - 48,682 (70%)
+     - *Gated leaves of the packer*, clock gate copies, taken back
+   * - r5
+     - GDS
+     - +43.3
+     - 0
+     - +5.4
+     - 1,322
+     - 0
+     - 48,690 (70%)
+     - *Timing after the route*
+   * - r6
+     - GDS
+     - 
+     - 
+     - 
+     - 1,206
+     - 0
+     - 48,542 (70%)
+     - *Gated leaves of the packer*, leaves of 30 um at most, core skew 56.6 ps
+   * - r7
+     - GDS
+     - +55.0
+     - 0
+     - +8.5
+     - 1,039
+     - 0
+     - 48,716 (70%)
+     - *scan_clk balance in shift mode*, legs trimmed on global routes, new RTL
+   * - r8
+     - GDS
+     - +52.8
+     - 0
+     - +8.8
+     - 1,123
+     - 0
+     - 48,697 (70%)
+     - *scan_clk balance in shift mode*, no trims on the core leg
+   * - r9
+     - GDS
+     - +44.5
+     - 0
+     - +7.9
+     - 1,123
+     - 0
+     - 48,755 (70%)
+     - *scan_clk balance in shift mode*, legs aim 15 ps ahead on global routes
+   * - r10
+     - GDS
+     - +52.8
+     - 0
+     - +8.7
+     - 1,123
+     - 0
+     - 48,699 (70%)
+     - *Gated leaves of the packer*, trees evened out after routing judged by skew; the layout at hand
+
+Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
+latest register arrival, in ps; limits 60 and 380):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk skew
+     - core_clk latest
+     - scan_clk skew
+     - scan_clk latest
+     - lanes and hclk skew
+   * - r2
+     - 78.6
+     - 376.4
+     - 108.5
+     - 394.1
+     - 17.1 at most
+   * - r3
+     - 73.3
+     - 363.0
+     - 119.0
+     - 377.7
+     - 
+   * - r4
+     - 72.5
+     - 373.1
+     - 115.2
+     - 411.1
+     - 
+   * - r6
+     - 56.6
+     - 360.1
+     - 106.3
+     - 377.3
+     - 
+   * - r7
+     - 73.1
+     - 387.7
+     - 73.1
+     - 430.5
+     - 18.9 at most
+   * - r8
+     - 49.6
+     - 355.5
+     - 63.3
+     - 386.0
+     - 
+   * - r9
+     - 72.6
+     - 385.8
+     - 72.7
+     - 403.0
+     - 18.9 at most
+   * - r10
+     - 52.1
+     - 356.1
+     - 52.1
+     - 373.3
+     - 19.0 at most
+
+Run r10 was not run through sign-off. Its own checks: the route check passes (no marker, no unrouted net, no
+open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
+routed netlist is proven equal to the RTL, and the clock check passes every domain in both modes at both corners
+(fast corner: core_clk skew 52.6 ps, scan_clk 56.5 ps). The worst clock pin slew at the typical corner is 44.7 ps.
+It has 131,368 cells besides fillers and taps, about 20,600 of them hold buffers.
