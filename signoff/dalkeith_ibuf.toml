@@ -87,6 +87,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
+# coverage
+[[coverage.exclude]]
+module = "ibuf_classify"
+text = ["(max_frame > LARGEST_FRAME) ? LARGEST_FRAME", "(default_class > TOP_CLASS) ? TOP_CLASS", "(mapped > TOP_CLASS) ? TOP_CLASS"]
+reason = "MAX_FRAME above 1536, DEFAULT_CLASS of N or more and PCP_MAP entries of N or more are stored clamped by the register file, so the classifier never receives them"
+
+[[coverage.exclude]]
+module = "ibuf_admit"
+text = ["enqueue_class > TOP_CLASS"]
+reason = "every enqueued cell carries the class chosen by the classifier, which is below NUM_CLASSES because the register file stores class numbers clamped"
+
+[[coverage.exclude]]
+module = "ibuf_lane_read"
+text = ["marker_spacing < MIN_SPACING"]
+reason = "MARKER_SPACING below 128 is stored as 128 by the register file, so the lane read side never receives a smaller spacing"
+
 # power, from the sustained workload
 # the feed points are an estimate until the bump map is known: bumps on a 50 um checkerboard of VDD and VSS, each
 # feeding the M9 straps of its net that a 16 um pad covers. Straps lie at x = 4.16 + 10.8k um (VSS) and
