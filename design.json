@@ -161,7 +161,9 @@
       "+test=race",
       "+test=regs",
       "+test=backpressure",
-      "+test=latency"
+      "+test=latency",
+      "+test=lanes",
+      "+test=marker_gap"
     ]
   },
   "spec": "doc/specification.rst",

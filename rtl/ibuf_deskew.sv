@@ -171,6 +171,10 @@ module ibuf_deskew (
               state_next = HUNT;
               lost = 1'b1;
             end
+          end else if ((&blk_valid) && !all_held) begin
+            // a lane without its marker in the group would hold the port for good, so alignment is dropped
+            state_next = HUNT;
+            lost = 1'b1;
           end
         end else if (current_valid) begin
           blk_ready = current;
