@@ -95,7 +95,7 @@ if {!$placed && [llength $scan_flops] == 0} {
   # After global placement the chains are laid by location, domain by domain, and cut into equal lengths.
   set chains $::env(SCAN_CHAINS)
   set limit $::env(SCAN_CHAIN_LIMIT)
-  set first_stage {sync\.stage\\?\[0\\?\]}
+  set first_stage {sync\.stage\\?\[0\\?\]|gray_sync\.stage\\?\[1\\?\]}
   set strip [ord::microns_to_dbu 5.0]
 
   foreach inst $scan_flops {
@@ -134,8 +134,8 @@ if {!$placed && [llength $scan_flops] == 0} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $sequence [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
-    # A synchronizer's first stage must feed only its second, so it neither ends a chain nor comes right before
-    # a lockup latch. Such a member trades places with the nearest one before it in its own domain.
+    # A synchronizer stage other than the last must feed only the next one, so it neither ends a chain nor comes
+    # right before a lockup latch. Such a member trades places with the nearest one before it in its own domain.
     for {set index 0} {$index < [llength $members]} {incr index} {
       lassign [lindex $members $index] inst root
       set next_root [lindex $members [expr {$index + 1}] 1]
