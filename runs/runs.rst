@@ -138,7 +138,16 @@ area over the core. The records named in the last column tell what each run deci
      - 1,123
      - 0
      - 48,699 (70%)
-     - *Gated leaves of the packer*, trees evened out after routing judged by skew; the layout at hand
+     - *Gated leaves of the packer*, trees evened out after routing judged by skew; sign-off run s1
+   * - r11
+     - GDS
+     - +43.8
+     - 0
+     - +8.4
+     - 
+     - 0
+     - 48,737 (70%)
+     - *Deskew change*, the RTL at freeze from a clean clone; core_clk skew 60.9 ps
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -200,8 +209,14 @@ latest register arrival, in ps; limits 60 and 380):
      - 52.1
      - 373.3
      - 19.0 at most
+   * - r11
+     - 60.9
+     - 367.5
+     - 60.9
+     - 419.0
+     - 16.5 at most
 
-Run r10 was not run through sign-off. Its own checks: the route check passes (no marker, no unrouted net, no
+Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
 routed netlist is proven equal to the RTL, and the clock check passes every domain in both modes at both corners
 (fast corner: core_clk skew 52.6 ps, scan_clk 56.5 ps). The worst clock pin slew at the typical corner is 44.7 ps.
