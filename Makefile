@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := handoff
 .DELETE_ON_ERROR:
 
 IBUF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))

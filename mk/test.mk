@@ -1,5 +1,5 @@
 # the bench on the RTL with the sign-off command's function checks, as CI runs them
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test
 test:

@@ -48,7 +48,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks, the flow at full size through detailed routing, the early sign-off run on the placed layout, the floorplan and route checks, and the equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off run on the placed layout, the floorplan and route checks, and the equivalence of the routed netlist with the RTL |
 | `make gds` | synthesis, floorplan, placement, clock trees, routing, fill and GDS |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) under `build/handoff/` |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/dalkeith_ibuf.toml` and the project's own checks (`make own-checks`); fails if either fails |
