@@ -19,14 +19,14 @@ records how each figure came about.
 |---|---|---|---|---|
 | core_clk setup at SS, 5% OCV, 21 ps uncertainty | slack >= 0 at 709.2 ps | +52.8 ps | +43.8 ps | route check, extracted wires |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.4 ps | route check, extracted wires |
-| slack, both modes, SS and FF | >= 0 | s1 not finished | not run | sign-off run s1 |
+| slack, both modes, SS, TT and FF | >= 0 | func: setup +49.6 ps, hold +8.4 ps; **shift: hold -62.8 ps** | not run | sign-off run s1 |
 | clock skew, every domain, SS and FF | <= 60 ps | core_clk 52.6, rxclk 19.0, hclk 6.8, scan_clk 56.5 | **core_clk 60.9**, rxclk 16.5, hclk 8.9, **scan_clk 60.9** | `make check-clock-tree` |
 | clock insertion, every domain, SS | <= 380 ps | core_clk 356.1, rxclk 158.0, scan_clk 373.3 | core_clk 367.5, **scan_clk 419.0** | `make check-clock-tree` |
 | Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 33.4 ps | 35.7 ps | `make check-gray` |
 | Gray pointer launch to capture | <= 700 ps | 132.2 ps | 164.8 ps | `make check-gray` |
 | last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | same RTL path | `make check-latency` on the RTL |
 | SLVT share of cells | <= 35% | 5.2% of 131,368 | 7.5% of 132,715 | `make check-vt-share` |
-| static IR drop per rail | <= 3% | s1 not finished | not run | sign-off run s1 |
+| static IR drop per rail | <= 3% | **VDD 10.5%, VSS 9.1%** (estimated feed points) | not run | sign-off run s1 |
 | outline and utilization | 1.5:1, 62% at the floorplan | 328.86 x 219.24 um, 62.0%, 70% routed | the same | floorplan check |
 | pin sides, layers, macro orientation, chains | as planned | held | held | floorplan check |
 | router markers, unrouted nets | 0 | 0, 0 | 0, 0 | route check |
