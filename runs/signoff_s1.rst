@@ -36,8 +36,8 @@ every corner, and the run fails on three groups:
      - -0.0628
      - -0.0413
 
-The passed groups include lvs, equiv, rtl, structure, placement, grid, power, corners, parasitics, macros, bench,
-coverage and gatesim. The causes and the next steps:
+The passed groups include drc, lvs, equiv, rtl, structure, placement, grid, power, corners, parasitics, macros,
+bench, coverage and gatesim. The causes and the next steps:
 
 - Shift-mode hold: the flow repairs hold in the functional mode only, so the input ports' 0 ns minimum delay in shift
   mode and the paths from scan_in to the first SI are not repaired. The next layout repairs hold with the shift
@@ -49,4 +49,5 @@ coverage and gatesim. The causes and the next steps:
 - Crossings: fixed in the scan stitch of commit e4f286b, which layout r11 uses; no whole run has read r11 yet.
 
 The rows stand in signoff/pending with these figures. The checks that were still running when this record was
-written (drc, routing, clocks, sdc, constrained, exceptions) are not reported here.
+written (routing, clocks, sdc, constrained, exceptions, goals and record) are not reported here, and the run has
+no verdict yet.
