@@ -32,6 +32,7 @@ export SYNTH_EFFORT = high
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(IBUF_ROOT)/constraints/func.sdc
 export IBUF_SDC = $(SDC_FILE)
+export IBUF_SHIFT_SDC = $(IBUF_ROOT)/constraints/shift.sdc
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(IBUF_FLOW)/floorplan.tcl

@@ -109,7 +109,7 @@ $(results)/4_cts.odb: $(stamps)/cts.sum | $(results)/3_place.odb
 # global route with its repairs and the scan clock legs timed again, detailed route with antenna repair, and
 # filler cells
 $(stamps)/grt.sum: $(stamps)/cts.sum FORCE
-	$(call content_stamp,$@,$(stamps)/cts.sum flow/global_route.tcl flow/scan_clock_trim.tcl,$(call settings,$(grt_names)))
+	$(call content_stamp,$@,$(stamps)/cts.sum flow/global_route.tcl flow/shift_mode.tcl flow/scan_clock_trim.tcl,$(call settings,$(grt_names)))
 
 $(results)/5_1_grt.odb: $(stamps)/grt.sum | $(results)/4_cts.odb
 	$(orfs) do-5_1_grt
