@@ -130,6 +130,22 @@ if {!$placed && [llength $scan_flops] == 0} {
   }
 
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+  # The ports were buffered before the chains had loads, so each chain gets a buffer of its own at its scan_in
+  # and scan_out pins. Given an output net the buffer drives it, else a new net that is returned.
+  proc port_buffer {port input name {output ""}} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    [$inst findITerm A] connect $input
+    if {$output eq ""} {
+      set output [odb::dbNet_create $block ${name}_y]
+    }
+    [$inst findITerm Y] connect $output
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    return $output
+  }
   set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $sequence [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
@@ -158,6 +174,7 @@ if {!$placed && [llength $scan_flops] == 0} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
     }
+    set net [port_buffer $scan_in $net scan_in_buffer_$chain]
     set previous ""
     set lockups 0
     foreach member $members {
@@ -185,7 +202,9 @@ if {!$placed && [llength $scan_flops] == 0} {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    $scan_out connect $out_net
+    port_buffer $scan_out $net scan_out_buffer_$chain $out_net
     if {$old != "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
       foreach iterm [$old getITerms] {
         odb::dbInst_destroy [$iterm getInst]

@@ -115,5 +115,7 @@ foreach index [array names legs] {
   }
 }
 set_dont_touch [get_nets [$root_net getName]]
+# Repair in the functional mode, where scan_clk times nothing, would shrink the port buffer back.
+set_dont_touch [get_cells [$root getName]]
 set_dont_touch [get_cells [$hub getName]]
 set_dont_touch [get_nets [$hub_net getName]]
