@@ -213,10 +213,12 @@ Power
 =====
 
 The block runs from one supply (VDD, 0.63 V at the slow corner) and one ground (VSS), with its supply pins on the M9
-mesh at a pitch of 10.8 um. Its macros draw 62 mW (5 mW per
+mesh at a pitch of 5.4 um. Its macros draw 62 mW (5 mW per
 fakeram7_256x256, 1.5 mW per fakeram7_256x32, 1 mW per fakeregfile_64x64), and the cells' power follows from the
 workload's activity. The block is signed off for a static drop of 3% of 0.63 V, 18.9 mV, on each rail, measured from
-its M8 and M9 mesh. Drops add across levels, so the chip's grid up to that mesh must be budgeted from what the
+bumps on a checkerboard of VDD and VSS at a 35 um pitch over the block, with 16 um pads on its M9 straps. The first
+VDD bump stands at (24.5, 22.0) um from the block's origin. The chip's bump map must place bumps of each rail at
+least this densely over the block, or the drop must be judged again with the chip's map. Drops add across levels, so the chip's grid up to that mesh must be budgeted from what the
 chip keeps beyond the block's share.
 
 Not yet signed off

@@ -9,3 +9,8 @@ signoff: gds
 	  signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	  $(own_checks_command) || status=1; \
 	  exit $$status
+
+# feed points of the sign-off configuration, from the bump map and the power grid
+.PHONY: bump-map
+bump-map:
+	python3 scripts/bump_map.py signoff/bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/dalkeith_ibuf.limits.toml"
+include = ["signoff/dalkeith_ibuf.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 2
 
@@ -103,20 +103,7 @@ module = "ibuf_lane_read"
 text = ["marker_spacing < MIN_SPACING"]
 reason = "MARKER_SPACING below 128 is stored as 128 by the register file, so the lane read side never receives a smaller spacing"
 
-# power, from the sustained workload
-# the feed points are an estimate until the bump map is known: bumps on a 50 um checkerboard of VDD and VSS, each
-# feeding the M9 straps of its net that a 16 um pad covers. Straps lie at x = 4.16 + 10.8k um (VSS) and
-# 6.304 + 10.8k um (VDD) from the power grid, so the points stay on them while the core keeps its origin.
+# power, from the sustained workload; the feed points under the bump pads are in the generated include
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["M9", 17.104, 30.0], ["M9", 17.104, 130.0], ["M9", 60.304, 80.0], ["M9", 71.104, 80.0],
-  ["M9", 60.304, 180.0], ["M9", 71.104, 180.0], ["M9", 114.304, 30.0], ["M9", 125.104, 30.0], ["M9", 114.304, 130.0],
-  ["M9", 125.104, 130.0], ["M9", 168.304, 80.0], ["M9", 168.304, 180.0], ["M9", 211.504, 30.0],
-  ["M9", 222.304, 30.0], ["M9", 211.504, 130.0], ["M9", 222.304, 130.0], ["M9", 265.504, 80.0],
-  ["M9", 265.504, 180.0], ["M9", 319.504, 30.0], ["M9", 319.504, 130.0]]
-sources.VSS = [["M9", 14.960, 80.0], ["M9", 25.760, 80.0], ["M9", 14.960, 180.0], ["M9", 25.760, 180.0],
-  ["M9", 68.960, 30.0], ["M9", 68.960, 130.0], ["M9", 112.160, 80.0], ["M9", 122.960, 80.0], ["M9", 112.160, 180.0],
-  ["M9", 122.960, 180.0], ["M9", 166.160, 30.0], ["M9", 166.160, 130.0], ["M9", 220.160, 80.0],
-  ["M9", 220.160, 180.0], ["M9", 263.360, 30.0], ["M9", 274.160, 30.0], ["M9", 263.360, 130.0],
-  ["M9", 274.160, 130.0], ["M9", 317.360, 80.0], ["M9", 317.360, 180.0]]
