@@ -8,4 +8,9 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 read_sdc -mode shift $::env(IBUF_SHIFT_SDC)
+
+# The lane input registers, which the tester's inputs reach against the mean scan_clk arrival, came out up to
+# 10 ps short of hold in sign-off where this repair had met them with 3 ps to spare. The repair therefore gives
+# their clock 20 ps more hold uncertainty than the constraints.
+set_clock_uncertainty -hold 28 [get_pins {g_lane*.u_lane.u_write.rx_*_q*/CLK}]
 set_mode func
