@@ -3,10 +3,14 @@
 # would start the whole sign-off run.
 own_checks_command = $(MAKE) --no-print-directory own-checks
 
+# sessions of the sign-off command side by side, and further options (--record renews runs/signoff.csv)
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	  signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) signoff/$(DESIGN_NAME).toml || status=1; \
 	  $(own_checks_command) || status=1; \
 	  exit $$status
 

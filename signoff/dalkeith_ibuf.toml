@@ -1,6 +1,6 @@
 include = ["signoff/dalkeith_ibuf.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
-patience = 2
+patience = 3
 
 [vars]
 results = "build/flow/results/asap7/dalkeith_ibuf/base"
