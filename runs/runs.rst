@@ -5,7 +5,7 @@ dalkeith-ibuf runs
 Each row is one run of the flow at full size, at ``NUM_CLASSES = 2``, from the clock tree on. Runs p1 to r6 used
 the RTL of 99,195 synthesized cells and r7 on that of 99,377. Slack is in ps at the
 slow corner for setup and at the fast corner for hold. Up to the clock tree it is read on estimated wires, and on
-routed runs on extracted wires, both corners annotated. Overflow is the global router's last count of tracks over
+routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -148,6 +148,24 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 48,737 (70%)
      - *Deskew change*, the RTL at freeze from a clean clone; core_clk skew 60.9 ps
+   * - r12
+     - GDS
+     - +57.1
+     - 0
+     - -7.0
+     - 1,657
+     - 0
+     - 48,887 (70%)
+     - *Shift-mode hold, scan ports and the supply*, shift mode in the repair, denser mesh; slack read by sign-off
+   * - r13
+     - GDS
+     - +55.9
+     - 0
+     - +7.3
+     - 1,627
+     - 0
+     - 49,179 (71%)
+     - *Shift-mode hold, scan ports and the supply*, lane input hold allowance; sign-off run s2
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -215,6 +233,18 @@ latest register arrival, in ps; limits 60 and 380):
      - 60.9
      - 419.0
      - 16.5 at most
+   * - r12
+     - 58.0
+     - 356.8
+     - 58.0
+     - 357.3
+     - 
+   * - r13
+     - 57.2
+     - 356.7
+     - 57.2
+     - 356.5
+     - 20.8 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
