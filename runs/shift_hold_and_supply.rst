@@ -105,10 +105,20 @@ Results
      - 
      - 2.03%, 2.11%
      - 
+   * - Gray pointer spread and launch to capture, worst bus, SS
+     - 35.7 ps, 164.8 ps
+     - 
+     - 72.9 ps, 261.6 ps
    * - area, routed
      - 48,737 um2 (70%)
      - 48,887 um2 (70%)
      - 49,179 um2 (71%)
+
+The shift mode costs cells. r13 has 139,814 cells besides fillers and taps, 27,900 of them hold buffers, against
+132,715 and 20,221 on r11, and the routed area grew by 0.9%.
+
+The Gray pointer buses are timed as one clock in shift mode, so the shift-mode repair pads some of their bits for
+hold. The worst spread rose from 35.7 to 72.9 ps (lane 6 write pointer), still within the 350 ps limit.
 
 Run r12 was also read by the crossings and routing checks, which passed. r13 was read by the slack and electrical
 checks, which passed, and by every own check. The whole run on r13 is recorded in *Whole sign-off run s2*.
