@@ -218,15 +218,14 @@ fakeram7_256x256, 1.5 mW per fakeram7_256x32, 1 mW per fakeregfile_64x64), and t
 workload's activity. The block is signed off for a static drop of 3% of 0.63 V, 18.9 mV, on each rail, measured from
 bumps on a checkerboard of VDD and VSS at a 35 um pitch over the block, with 16 um pads on its M9 straps. The first
 VDD bump stands at (24.5, 22.0) um from the block's origin. The chip's bump map must place bumps of each rail at
-least this densely over the block, or the drop must be judged again with the chip's map. Drops add across levels, so the chip's grid up to that mesh must be budgeted from what the
-chip keeps beyond the block's share.
+least this densely over the block, or the drop must be judged again with the chip's map. Drops add across levels,
+so the chip's supply path up to the bumps must be budgeted from what the chip keeps beyond the block's share.
 
-Not yet signed off
-==================
+Sign-off status
+===============
 
-RTL freeze is not declared. Synthesis and placement of the block have been run at the default NUM_CLASSES = 2, with
-99,294 cells and 31,063 flops on a core of 324.5 x 214.9 um, and the scan chains hold 959 to 970 flops. A first clock
-tree and route have been run as well, and the first detailed route ended with 50 router DRC violations. Extraction,
-the hand-off views and sign-off have not been made yet. The timing, power and size figures in these notes are
-therefore estimates, and figures that rest on the macros' typical-only timing views stay estimates after layout. The
-views are preliminary until the sign-off passes in both modes at both corners.
+The block is signed off at NUM_CLASSES = 2 on layout r13: the whole sign-off run passed in both modes at SS, TT and
+FF, and so did the project's own checks. It has 99,388 synthesized cells, 31,063 flops in 32 scan chains of 959 to
+970, and 139,814 placed cells on a core of 324.5 x 214.9 um. The timing views are written from that layout. Paths
+that touch the macros rest on the macros' typical-only timing views, so their figures are estimates, and the
+static drop holds only for a bump map at least as dense as the one given under Power.

@@ -51,3 +51,6 @@ bench, coverage and gatesim. The causes and the next steps:
 The rows stand in signoff/pending with these figures. The checks that were still running when this record was
 written (routing, clocks, sdc, constrained, exceptions, goals and record) are not reported here, and the run has
 no verdict yet.
+
+The session that ran s1 ended before its verdict. Its misses were mended in layouts r12 and r13, recorded in
+*Shift-mode hold, scan ports and the supply*, and the whole run s2 on r13 passed (*Whole sign-off run s2*).

@@ -10,34 +10,34 @@ scan_clk, in the modes `func` and `shift`.
 
 ![routed layout](doc/images/layout.png)
 
-The design is **not signed off**. The table gives each target of the specification against the figures of two
-routed layouts: r10, built from commit d1a6299 and read by the whole sign-off run s1, and r11, the frozen RTL of
-commit e4f286b built by the CI targets from a clean clone. The open items stand in `signoff/pending`, and `runs/`
-records how each figure came about.
+The design is signed off: `make signoff` on a clean clone of commit 9740f62 rebuilt layout r13 and gave
+SIGNOFF PASS in both modes at SS, TT and FF (run s2), and every one of the project's own checks passed on it. The
+table gives each target of the specification against the figures of that run; `runs/` records how each figure came
+about, and `signoff/pending` is empty.
 
-| Target | Limit | r10 | r11 (frozen RTL) | Measured by |
-|---|---|---|---|---|
-| core_clk setup at SS, 5% OCV, 21 ps uncertainty | slack >= 0 at 709.2 ps | +52.8 ps | +43.8 ps | route check, extracted wires |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.4 ps | route check, extracted wires |
-| slack, both modes, SS, TT and FF | >= 0 | func: setup +49.6 ps, hold +8.4 ps; **shift: hold -62.8 ps** | not run | sign-off run s1 |
-| clock skew, every domain, SS and FF | <= 60 ps | core_clk 52.6, rxclk 19.0, hclk 6.8, scan_clk 56.5 | **core_clk 60.9**, rxclk 16.5, hclk 8.9, **scan_clk 60.9** | `make check-clock-tree` |
-| clock insertion, every domain, SS | <= 380 ps | core_clk 356.1, rxclk 158.0, scan_clk 373.3 | core_clk 367.5, **scan_clk 419.0** | `make check-clock-tree` |
-| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 33.4 ps | 35.7 ps | `make check-gray` |
-| Gray pointer launch to capture | <= 700 ps | 132.2 ps | 164.8 ps | `make check-gray` |
-| last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | same RTL path | `make check-latency` on the RTL |
-| SLVT share of cells | <= 35% | 5.2% of 131,368 | 7.5% of 132,715 | `make check-vt-share` |
-| static IR drop per rail | <= 3% | **VDD 10.5%, VSS 9.1%** (estimated feed points) | not run | sign-off run s1 |
-| outline and utilization | 1.5:1, 62% at the floorplan | 328.86 x 219.24 um, 62.0%, 70% routed | the same | floorplan check |
-| pin sides, layers, macro orientation, chains | as planned | held | held | floorplan check |
-| router markers, unrouted nets | 0 | 0, 0 | 0, 0 | route check |
-| line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | | bench, workload run |
-| lossless drops over the workload | 0 | 0 | | bench, workload run |
-| coverage of lines and branches | >= 90% | 99.5%, 98.8% (commit 4e0d555) | | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 16 (commit 4e0d555) | | sign-off mutant check |
-| synthesized cells | planned 97,843, corrected from 80,000 | 99,195 | 99,377 | synthesis at NUM_CLASSES = 2 |
+| Target | Limit | r13, run s2 | Measured by |
+|---|---|---|---|
+| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +55.9 ps (SS), shift +4.57 ns | sign-off slack check |
+| hold, both modes, SS, TT and FF | slack >= 0 | +7.3 ps (FF), +16.3 ps (SS) | sign-off slack check |
+| clock skew, every domain, SS and FF | <= 60 ps | core_clk 57.2 / 40.2, rxclk 20.8, hclk 9.5, scan_clk 57.2 / 48.0 | `make check-clock-tree` |
+| clock insertion, every domain, SS | <= 380 ps | core_clk 356.7, rxclk 147.3, hclk 122.1, scan_clk 356.5 | `make check-clock-tree` |
+| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 72.9 ps / 32.5 ps | `make check-gray` |
+| Gray pointer launch to capture | <= 700 ps | 261.6 ps / 136.0 ps | `make check-gray` |
+| last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | `make check-latency` on the RTL |
+| SLVT share of cells | <= 35% | 4.0% of 139,814 | `make check-vt-share` |
+| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 2.04%, VSS 2.20% | sign-off ir check |
+| outline and utilization | 1.5:1, 62% at the floorplan | 328.86 x 219.24 um, 62.0%, 70.5% routed | floorplan check, sign-off |
+| pin sides, layers, macro orientation, chains | as planned | held | floorplan check |
+| router markers, DRC, LVS | 0 | 0, pass, pass | sign-off routing, drc and lvs checks |
+| line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | bench, workload run |
+| lossless drops over the workload | 0 | 0 | bench, workload run |
+| coverage of lines and branches | >= 90% | 99.5%, 98.8% | sign-off coverage check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 16 | sign-off mutant check |
+| synthesized cells | planned 97,843, corrected from 80,000 | 99,388 | sign-off size check at NUM_CLASSES = 2 |
 
-Bold figures miss their limit. RTL freeze is declared at commit b78b0ff (see the specification, "Planned size and
-RTL freeze").
+Figures with two values are at SS and FF. The core_clk skew leaves 2.8 ps of margin. RTL freeze is declared at
+commit b78b0ff (see the specification, "Planned size and RTL freeze"). The static drop is measured from the bump
+map that the integration notes give.
 
 ## Building and testing
 
@@ -51,9 +51,10 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off run on the placed layout, the floorplan and route checks, and the equivalence of the routed netlist with the RTL |
 | `make gds` | synthesis, floorplan, placement, clock trees, routing, fill and GDS |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) under `build/handoff/` |
-| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/dalkeith_ibuf.toml` and the project's own checks (`make own-checks`); fails if either fails |
+| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/dalkeith_ibuf.toml` and the project's own checks (`make own-checks`); fails if either fails. `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
 | `make model` | the two protocol models (outside CI) |
 | `make check-cases` | shows each of the project's own checks failing on its bad input |
+| `make bump-map` | writes the supply feed points of the sign-off configuration (`signoff/bumps.toml`) |
 
 `build/` is a link to a folder outside the checkout; an empty folder serves as well. Stages redo when the content
 of their inputs changes.
