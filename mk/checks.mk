@@ -99,11 +99,17 @@ expect_miss = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$$?;
   if [ $$status -eq 1 ]; then echo "case $(1): missed as expected"; \
   else echo "case $(1): status $$status, not the expected miss"; tail -n 5 $(CHECK_BUILD)/cases/$(1).log; failed=1; fi
 
+# A report that cannot be made whole must refuse (status 2) rather than leave a section out.
+expect_refusal = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$$?; \
+  if [ $$status -eq 2 ]; then echo "case $(1): refused as expected"; \
+  else echo "case $(1): status $$status, not the expected refusal"; tail -n 5 $(CHECK_BUILD)/cases/$(1).log; failed=1; fi
+
 check-cases:
 	@mkdir -p $(CHECK_BUILD)/cases
 	@failed=0; \
 	$(call expect_miss,clock_late_source,$(call layout_session,clock_tree,func,slow,tests/cases/clock_late_source.sdc,$(CHECK_BUILD)/cases/clock_late_source.rpt,$(CHECK_BUILD)/cases/clock_late_source.session.log)); \
 	$(call expect_miss,gray_slow_bit,$(call layout_session,gray_report,func,slow,tests/cases/gray_slow_bit.sdc,$(CHECK_BUILD)/cases/gray_slow_bit.rpt,$(CHECK_BUILD)/cases/gray_slow_bit.session.log)); \
+	$(call expect_refusal,excerpt_hclk_unconstrained,$(call layout_session,path_excerpts,func,slow,tests/cases/excerpt_hclk_unconstrained.sdc,$(CHECK_BUILD)/cases/excerpt_hclk_unconstrained.rpt,$(CHECK_BUILD)/cases/excerpt_hclk_unconstrained.session.log)); \
 	$(call expect_miss,slvt_heavy,python3 scripts/vt_share.py tests/cases/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --report $(CHECK_BUILD)/cases/slvt_heavy.rpt); \
 	$(call expect_miss,latency_tready_low,SIMULATE=$(SIMULATE) scripts/latency.sh $(CHECK_BUILD)/cases/latency $$(cat tests/cases/latency_tready_low.args)); \
 	$(call expect_miss,xcheck_no_core_reset,SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_BUILD)/cases/xcheck $$(cat tests/cases/xcheck_no_core_reset.args)); \

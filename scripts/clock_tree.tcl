@@ -27,6 +27,16 @@ proc rise_arrival {pin} {
   return $arrival
 }
 
+# Slew is the worse of the late rise and fall at the clock pin. A pin without a computed slew stops the
+# check, since a zero would pass for a sharp edge.
+proc clock_slew {pin} {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} {
+    fail_to_run "no slew at [get_full_name $pin] ($slew)"
+  }
+  return $slew
+}
+
 set rows {}
 set misses 0
 set counted {}
@@ -41,6 +51,8 @@ foreach clock_name $clocks {
   set earliest ""
   set latest ""
   set macro_latest ""
+  set worst_slew 0.0
+  set slew_sum 0.0
   foreach pin [all_registers -clock_pins -clock $clock] {
     set arrival [rise_arrival $pin]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -53,6 +65,11 @@ foreach clock_name $clocks {
       continue
     }
     incr registers
+    set slew [clock_slew $pin]
+    set slew_sum [expr {$slew_sum + $slew}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+    }
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
       set earliest [list $arrival [get_full_name $pin]]
     }
@@ -62,7 +79,7 @@ foreach clock_name $clocks {
   }
 
   if {$registers == 0} {
-    lappend rows [list $clock_name 0 - - - - "no registers found"]
+    lappend rows [list $clock_name 0 - - - - - - "no registers found" - -]
     incr misses
     continue
   }
@@ -77,7 +94,8 @@ foreach clock_name $clocks {
     set macro_column [format "%d, latest %.1f" $macros $macro_latest]
   }
   lappend rows [list $clock_name $registers [format %.1f [lindex $earliest 0]] [format %.1f [lindex $latest 0]] \
-                  [format %.1f $skew] $macro_column $verdict [lindex $latest 1]]
+                  [format %.1f $skew] [format %.1f $worst_slew] [format %.1f [expr {$slew_sum / $registers}]] \
+                  $macro_column $verdict [lindex $earliest 1] [lindex $latest 1]]
 }
 
 # every register must sit in one of the mode's domains
@@ -93,10 +111,11 @@ foreach pin [all_registers -clock_pins] {
 set report [open $::env(CHECK_REPORT) w]
 puts $report "Clock tree, mode $mode, corner $corner, limits $skew_limit ps skew and $insertion_limit ps insertion"
 puts $report ""
-puts $report [format "| %-9s | %9s | %13s | %11s | %9s | %-22s | %-6s | %s |" clock registers "earliest (ps)" \
-                "latest (ps)" "skew (ps)" "macro clock pins" result "latest pin"]
+set line "| %-9s | %9s | %13s | %11s | %9s | %16s | %15s | %-22s | %-6s | %s | %s |"
+puts $report [format $line clock registers "earliest (ps)" "latest (ps)" "skew (ps)" "worst slew (ps)" \
+                "mean slew (ps)" "macro clock pins" result "earliest pin" "latest pin"]
 foreach row $rows {
-  puts $report [format "| %-9s | %9s | %13s | %11s | %9s | %-22s | %-6s | %s |" {*}$row]
+  puts $report [format $line {*}$row]
 }
 if {[llength $unclocked] > 0} {
   puts $report ""
