@@ -76,7 +76,9 @@ export CTS_ARGS = -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_max_diameter 30 -apply_ndr none $(PNR_CTS_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IBUF_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold margin of the repair on global routes. At 10 ps it padded about 1,100 scan hops between flops of one leaf,
+# which the routed repair, at 3 ps, found it did not need.
+export HOLD_SLACK_MARGIN = 5
 
 # routing, with the scan clock legs timed again on the global routes
 export PRE_GLOBAL_ROUTE_TCL = $(IBUF_FLOW)/global_route.tcl

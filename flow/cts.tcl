@@ -111,8 +111,17 @@ read_sdc $::env(IBUF_SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# late gated branches
+source $::env(IBUF_FLOW)/gate_taps.tcl
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# scan chains in leaf order
+source $::env(IBUF_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Hold repair may use the delay cells that the platform bars, because one of them stands for several buffers on
-# the scan chain hops, where most of the hold repair lies.
+# the scan chain hops and the tester's lane inputs, where most of the hold repair lies.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 # Hold is repaired here without margin, which the repair on global routes adds where the wires are nearer

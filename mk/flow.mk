@@ -98,7 +98,7 @@ check-floorplan: $(results)/3_place.odb
 
 # clock tree with timing repair, then the scan clock legs timed in shift mode
 $(stamps)/cts.sum: $(stamps)/place.sum FORCE
-	$(call content_stamp,$@,$(stamps)/place.sum flow/clock_prepare.tcl flow/cts.tcl flow/scan_clock.tcl \
+	$(call content_stamp,$@,$(stamps)/place.sum flow/clock_prepare.tcl flow/cts.tcl flow/gate_taps.tcl flow/scan_restitch.tcl flow/scan_clock.tcl \
 	  flow/scan_clock_trim.tcl flow/constraints.tcl constraints/shift.sdc,$(call settings,$(cts_names)))
 
 $(results)/4_cts.odb: $(stamps)/cts.sum | $(results)/3_place.odb
@@ -165,40 +165,6 @@ early-signoff: $(results)/3_place.odb.def
 .PHONY: equivalence
 equivalence: $(results)/6_final.def
 	THREADS=$(THREADS) $(equivalence_command) $(results)/6_final.v $(FLOW_BUILD)/equivalence $(synth_dir)/stages
-
-# hand-off views of the routed block
-handoff := build/handoff
-handoff_tag_slow := SS
-handoff_tag_fast := FF
-handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*))) \
-  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-
-$(handoff)/views.sdc: $(SDC_FILE)
-	@mkdir -p $(handoff)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-
-$(handoff)/$(DESIGN_NAME)_%.lib: $(results)/6_final.def $(handoff)/views.sdc $(IBUF_FLOW)/handoff.tcl
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$(handoff_tag_$*))" HANDOFF_DB=$(results)/6_final.odb \
-	  HANDOFF_SDC=$(handoff)/views.sdc HANDOFF_SPEF=$(results)/6_final.spef HANDOFF_LIB=$@ \
-	  $(if $(filter slow,$*),HANDOFF_LEF=$(handoff)/$(DESIGN_NAME).lef) \
-	  $(pnr_script) $(IBUF_FLOW)/handoff.tcl > $(handoff)/$*.log 2>&1 || { tail -n 20 $(handoff)/$*.log; exit 1; }
-
-$(handoff)/$(DESIGN_NAME).lef: $(handoff)/$(DESIGN_NAME)_slow.lib
-
-$(handoff)/$(DESIGN_NAME).gds: $(results)/6_final.gds
-	cp $< $@
-
-$(handoff)/$(DESIGN_NAME).%: $(results)/6_final.%
-	cp $< $@
-
-$(handoff)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc
-	cp $< $@
-
-.PHONY: handoff
-handoff: $(foreach corner,slow fast,$(handoff)/$(DESIGN_NAME)_$(corner).lib) $(handoff)/$(DESIGN_NAME).lef \
-  $(foreach kind,gds v spef def,$(handoff)/$(DESIGN_NAME).$(kind)) \
-  $(foreach mode,func shift,$(handoff)/$(DESIGN_NAME)_$(mode).sdc)
 
 .PHONY: clean-flow
 clean-flow:
