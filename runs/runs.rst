@@ -5,7 +5,8 @@ dalkeith-ibuf runs
 Each row is one run of the flow at full size, at ``NUM_CLASSES = 2``, from the clock tree on. Runs p1 to r6 used
 the RTL of 99,195 synthesized cells and r7 on that of 99,377. Slack is in ps at the
 slow corner for setup and at the fast corner for hold. Up to the clock tree it is read on estimated wires, and on
-routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes. Overflow is the global router's last count of tracks over
+routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes, except r14 to r18, whose slack is the layout session's
+(runs/r18_path_excerpts.txt) until a whole run reads them. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -166,6 +167,51 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 49,179 (71%)
      - *Shift-mode hold, scan ports and the supply*, lane input hold allowance; sign-off run s2
+   * - r14
+     - GDS
+     - +38.4
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 48,296 (69%)
+     - *Hold buffers by class*, chains restitched by leaf after the tree, late gates fed earlier
+   * - r15
+     - GDS
+     - +11.4
+     - 0
+     - 
+     - 
+     - 0
+     - 48,195 (69%)
+     - *Hold buffers by class*, wider macro branch search, core skew 82.4 ps, taken back
+   * - r16
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Hold buffers by class*, macro buffers beside far branches, 7,213 hold buffers at the tree, stopped
+   * - r17
+     - GDS
+     - +38.4
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 48,173 (69%)
+     - *Hold buffers by class*, hold margin of 5 ps on global routes
+   * - r18
+     - GDS
+     - +57.2
+     - 0
+     - +6.8
+     - 
+     - 0
+     - 48,127 (69%)
+     - *Hold buffers by class* and *Late packer gates, revisited*, gates fed earlier past 8 ps
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -245,6 +291,24 @@ latest register arrival, in ps; limits 60 and 380):
      - 57.2
      - 356.5
      - 20.8 at most
+   * - r14
+     - 45.1
+     - 347.0
+     - 45.1
+     - 345.8
+     - 
+   * - r17
+     - 52.7
+     - 354.0
+     - 52.7
+     - 352.1
+     - 
+   * - r18
+     - 51.9
+     - 353.8
+     - 51.9
+     - 352.0
+     - 20.9 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
