@@ -80,6 +80,17 @@ foreach entry $::macro_clock_pins {
       }
     }
   }
+  # a branch further out, up to CTS_MACRO_REACH, where the nearest ones miss the target by more than 15 ps
+  if {$best ne "" && abs([lindex $best 1] - $target) > 15.0} {
+    foreach branch $branches($root_name) {
+      lassign $branch net driver_x driver_y arrival
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      set expected [expr {$arrival + $wire_delay * $distance + $buffer_delay}]
+      if {$distance <= $::env(CTS_MACRO_REACH) && abs($expected - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $net $expected $distance]
+      }
+    }
+  }
   if {$best eq ""} {
     utl::error FLW 920 "no branch of the tree under $root_name for [$inst getName]/$pin"
   }

@@ -6,7 +6,7 @@
 # and the rule that no synchronizer stage ends a stretch.
 
 set block [ord::get_db_block]
-set leaves_per_band 4
+set leaves_per_band $::env(CTS_SCAN_BAND)
 
 proc scan_successor {net depth} {
   foreach bterm [$net getBTerms] {

@@ -120,17 +120,18 @@ the routed repair 19 more. The routed repair's margin and the uncertainties of t
 Lane input registers
 --------------------
 
-In shift mode the tester's inputs arrive against the mean scan_clk arrival (the sign-off helper's reference pin),
-while the lane input registers sit on the lane trees, which the scan clock legs align with the core tree at the
-slow corner. At the fast corner those registers see scan_clk about 29 ps after the reference (210.0 against 181.0
-ps on r13), because the legs' long wires scale less with the corner than the core tree's cells. With 8 ps of
-uncertainty, the 20 ps flow allowance, the margin and about 5 ps of hold time, each register needs about 60 ps of
-delay, three to four buffers. Sign-off on r13 found these endpoints at 18.6 ps slack at the least and 44 ps at the
-median. The allowance was kept: sign-off picks its reference pin at each corner alone, while the flow's one
-session picks one pin for both corners, and that pin was measured between 4 ps (r13) and 13 ps (r12) later than
-sign-off's at the fast corner. Moving the lanes earlier would need a larger lead of the legs, which would put the
-lanes ahead of the earliest core register at the slow corner and break the scan_clk skew limit. The class stays at
-4,216 buffers.
+In shift mode the tester's inputs count from the mean scan_clk arrival, that is from the sign-off helper's reference
+pin, and the lane input registers capture them. At the fast corner on r13 the reference pin and a lane register
+have almost the same clock arrival (211.2 and 210.0 ps late, 181.6 and 182.4 ps early), but the input delay counts
+from the reference's early arrival and the hold check from the register's late one. The two clock paths share only
+the scan_clk port buffer, so the 5% derates on each side cost about 28 ps with no reconvergence credit. With 8 ps of
+uncertainty, about 5 ps of hold time, the 20 ps flow allowance and the margin, less the 13 ps of the input buffer,
+each register needs about 55 ps of delay, three to four buffers. Sign-off on r13 found these endpoints at 18.6 ps
+slack at the least and 44 ps at the median, and a layout session on the flow's own parasitics at 21.0 and 47.5 ps,
+so the flow's extraction is not what the allowance covers. The routed repair meets its own target on the working
+parasitics of its new buffers, and their final routes have moved the worst of these endpoints by 4 ps (r13) to
+13 ps (r12) against it, which the allowance of 20 ps covers. It was kept. The derates and the input budget are the
+specification's, so the class stays at 4,216 buffers.
 
 Macro inputs
 ------------
@@ -192,6 +193,12 @@ Runs
      - 13,319
      - 51.9
      - +57.2
+
+Two settings were then tried on r18, each in a run of its own, and neither was kept. Feeding macro clock buffers
+from branches up to 80 um away where the nearest miss their target by more than 15 ps (r19, CTS_MACRO_REACH = 80)
+brought the tree's hold buffers from 3,786 to 2,594 and the whole to 12,724, but clocked the macros earlier against
+their inputs, and setup fell from +56.2 to +24.2 ps in the routed repair. Groups of eight leaves in the restitch
+(r20, CTS_SCAN_BAND = 8) gave 13,448 buffers, no fewer than r18.
 
 Skew and setup are the layout session's (runs/r18_clock_tree.txt, runs/r18_path_excerpts.txt), which can differ
 from sign-off's by a few ps. Hold at the fast corner was +6.8 ps on r18 in both modes.

@@ -212,6 +212,24 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 48,127 (69%)
      - *Hold buffers by class* and *Late packer gates, revisited*, gates fed earlier past 8 ps
+   * - r19
+     - GDS
+     - +24.2
+     - 0
+     - +3.1
+     - 
+     - 0
+     - 
+     - *Hold buffers by class*, macro branches up to 80 um, router's own slack, not kept
+   * - r20
+     - GDS
+     - +55.2
+     - 0
+     - +3.0
+     - 
+     - 0
+     - 
+     - *Hold buffers by class*, restitch in groups of eight leaves, router's own slack, not kept
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
