@@ -38,6 +38,47 @@ Clocks
 The clocks are asynchronous to each other. Inside the block each domain has a skew of at most 60 ps and an insertion
 of at most 380 ps at the slow corner, and scan_clk is held to the same figures over all 18 clock roots in shift mode.
 
+Each clock enters at its own pin and reaches its registers through the block's own tree. The chip must balance its
+side of core_clk and hclk against the insertion below, counted from the pin to the register clock pins with the
+late derate of the constraints. The figures are from the clock report of layout r18 (runs/r18_clock_tree.txt).
+
+.. list-table:: Clock insertion of layout r18 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Entry pin
+     - Earliest, SS
+     - Latest, SS
+     - Earliest, FF
+     - Latest, FF
+   * - core_clk
+     - south edge, centre, M5
+     - 301.9
+     - 353.8
+     - 196.1
+     - 232.4
+   * - rxclk[n]
+     - west edge, with lane n's data
+     - 108.1 (lane 8)
+     - 147.9 (lane 15)
+     - 67.1 (lane 4)
+     - 98.6 (lane 15)
+   * - hclk
+     - south edge, east of core_clk
+     - 112.6
+     - 121.7
+     - 74.2
+     - 80.5
+   * - scan_clk (shift mode)
+     - south edge, west of core_clk
+     - 300.1
+     - 352.0
+     - 186.0
+     - 230.8
+
+The macros are clocked about 40 ps ahead of the registers of their tree, from branches of that tree, and are not
+counted above.
+
 Resets
 ======
 
@@ -79,11 +120,11 @@ Pins and layers
      - Layers
      - Ports
    * - west
-     - M4 and M6
+     - M4
      - four port bands from the north, each with its lanes in order (rx_data, rx_valid, lane_rst_n and rxclk of each
        lane together) and then the port's pause_quanta and pause_req at the south end of the band
    * - east
-     - M4 and M6
+     - M4
      - the m_axis ports, over the whole height
    * - south
      - M5
@@ -92,8 +133,9 @@ Pins and layers
      -
      - none
 
-The block routes signals on M1 to M7. M8 and M9 carry its power mesh only, and the chip's supply connects to that
-mesh. The LEF gives the exact pin positions.
+The floorplan allows side pins on M6 as well, but every pin of layout r18 stands on M4 (1,172 west, 585 east) or,
+on the south edge, on M5 (157). The block routes signals on M1 to M7. M8 and M9 carry its power mesh only, and the
+chip's supply connects to that mesh. The LEF gives the exact pin positions.
 
 Port timing
 ===========
@@ -171,43 +213,131 @@ Test
      - 1
      - scan_clk on all 18 clock roots
 
-There are 32 chains from scan_in[i] to scan_out[i], of about 900 flops and at most 990 each, with a lockup latch
-wherever a chain changes clock domain. Each scan flop passes its inverted output to the next, so the tester must
-invert the expected data once per flop of a chain. In shift mode the internal resets are held inactive. The reset
-synchronizers are not on the chains, and the macros are not scanned. Capture with test_mode high and scan_en low runs
-on scan_clk, but it is not a timed mode, so its paths between domains are not constrained. The chain lengths and
-orders are in the scan report of each build.
+There are 32 chains from scan_in[i] to scan_out[i], 31,029 flops in all, of 959 to 970 flops each (at most 990),
+with 17 lockup latches where a chain changes clock domain. Each scan flop passes its inverted output to the next, so
+the tester must invert the expected data once per flop of a chain. In shift mode the internal resets are held
+inactive. The reset synchronizers are not on the chains, and the macros are not scanned. Capture with test_mode high
+and scan_en low runs on scan_clk, but it is not a timed mode, so its paths between domains are not constrained.
+
+Shift is timed at 100 MHz on scan_clk with 100 ps of setup and 8 ps of hold uncertainty. The tester's inputs and
+outputs each take 4 ns of the period outside the block, counted from the mean scan_clk arrival at the registers
+(186 to 231 ps at FF and 300 to 352 ps at SS on r18, so the mean lies near 210 and 323 ps). Between the chains'
+lockup latches the flops are ordered leaf by leaf of the clock tree, so the order is that of the routed netlist's
+scan inputs, not of the names. The scan report of each build gives each chain's length, lockup latches and end flops.
+
+Crossings
+=========
+
+Every path between the clock domains passes one of the schemes below, and the constraints give each its bound and
+reason. A chip-level CDC run can take these as the block's own, with the ports in the domains of the Port timing
+table and the resets as asynchronous inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - rxclk[n]
+     - core_clk
+     - write pointer of lane n's store (``write_gray``)
+     - Gray code, three-stage synchronizer, bounded to 700 ps
+   * - core_clk
+     - rxclk[n]
+     - read pointer of lane n's store (``read_gray``)
+     - Gray code, three-stage synchronizer, bounded to 700 ps
+   * - rxclk[n]
+     - core_clk
+     - sync headers of lane n's store
+     - written with the pointer that covers them, read four core cycles after it, bounded to two core periods
+   * - rxclk[n]
+     - core_clk
+     - lane reset status, sticky overflow
+     - level, two-stage synchronizer
+   * - core_clk and rxclk[n]
+     - each other
+     - overflow clear request and acknowledge
+     - four-phase handshake, two-stage synchronizers
+   * - hclk and core_clk
+     - each other
+     - register request and acknowledge, with address, write flag and write data held stable
+     - four-phase handshake, two-stage synchronizers, data bounded to one core period
+   * - core_rst_n, lane_rst_n[n]
+     - their domains
+     - reset
+     - asynchronous assertion, release through a two-stage synchronizer in each domain
+
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the routed block into ``build/handoff``.
+``make handoff`` builds the views of the routed block into ``build/handoff``, and ``make handoff-check`` reads them
+back as an integrator would. Each view comes from the routed layout of the release (r18) and is built again with it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Content
+     - Corner and mode
+     - Written by
    * - GDS
      - dalkeith_ibuf.gds
-     - the routed block
+     - all
+     - the flow's GDS merge (KLayout)
+   * - database
+     - dalkeith_ibuf.odb
+     - all
+     - the router, at the end of the flow
    * - LEF
      - dalkeith_ibuf.lef
-     - the abstract, with pins, obstructions and the M9 supply pins
-   * - Liberty
+     - all
+     - flow/handoff.tcl, with the SS model
+   * - Liberty, functional
      - dalkeith_ibuf_slow.lib, dalkeith_ibuf_fast.lib
-     - one timing view a corner, written from the functional constraints without their driving cells, so that the
-       chip's own drivers are not counted twice
+     - SS and FF, func
+     - flow/handoff.tcl, one session a corner
+   * - Liberty, shift
+     - dalkeith_ibuf_shift_slow.lib, dalkeith_ibuf_shift_fast.lib
+     - SS and FF, shift
+     - flow/handoff.tcl, one session a corner
    * - netlist
      - dalkeith_ibuf.v
-     - the routed Verilog netlist with the scan chains stitched
+     - all
+     - the router, with the scan chains stitched
    * - SPEF, DEF
      - dalkeith_ibuf.spef, dalkeith_ibuf.def
-     - parasitics and the placed and routed design
+     - the flow's extraction
+     - the router
    * - SDC
-     - dalkeith_ibuf_func.sdc, dalkeith_ibuf_shift.sdc
-     - the constraints of the functional and shift modes, with a written reason for each crossing exception
+     - dalkeith_ibuf_func_slow.sdc, dalkeith_ibuf_func_fast.sdc, dalkeith_ibuf_shift_slow.sdc,
+       dalkeith_ibuf_shift_fast.sdc
+     - one a mode and corner
+     - scripts/handoff_sdc.tcl
+
+The port budgets count from the mean clock arrival at the block's registers. In the hand-off SDC they are numbers,
+resolved on the routed database and its parasitics by scripts/handoff_sdc.tcl. For each clock it takes the register
+nearest the mean arrival, as sign-off does, and adds that register's late arrival to late checks and its early
+arrival to early checks. A comment above each group names the register and gives both arrivals. Each SDC therefore
+belongs to one layout and one corner, and is written again with the other views. It propagates the clocks itself
+and reads on its own in OpenSTA, with no other file. Against the netlist and SPEF of layout r13 it gave the same
+slack as the sign-off constraints within 2.7 ps at every port that was compared (*Hand-off views of layout r13*).
+
+Each timing model is written from the hand-off SDC of its mode and corner, without its driving cells, with that
+corner alone loaded. Its setup and hold arcs include the block's 5% derate, but its clock-to-output arcs do not, so
+the chip must derate the block instance as it derates its own cells. At the compared ports the models agree with
+flat timing of the netlist and SPEF within 1 ps, except for the hold from haddr[0], where the model is 8.4 ps
+pessimistic at SS. Exceptions that name a -to or -through point are not part of the models, and arcs through the
+macros rest on their typical-only views.
+
+The shift models time every port that has a budget in shift mode against scan_clk, with test_mode and scan_en held
+high, so chip-level shift timing can use them. OpenSTA passes no rising edge through a clock gate whose SE is held
+high, so a flat shift run of the netlist in OpenSTA leaves the chains behind clock gates and the egress data ports
+untimed. The shift models and sign-off do time them. Capture is not a timed mode.
+
+The abstract blocks M1 to M9 and the threshold implant layers over the whole outline, so the chip routes around the
+block and connects to its supply on the M9 straps. It carries no antenna data, because the ASAP7 LEFs have none.
 
 Power
 =====
@@ -218,7 +348,11 @@ fakeram7_256x256, 1.5 mW per fakeram7_256x32, 1 mW per fakeregfile_64x64), and t
 workload's activity. The block is signed off for a static drop of 3% of 0.63 V, 18.9 mV, on each rail, measured from
 bumps on a checkerboard of VDD and VSS at a 35 um pitch over the block, with 16 um pads on its M9 straps. The first
 VDD bump stands at (24.5, 22.0) um from the block's origin. The chip's bump map must place bumps of each rail at
-least this densely over the block, or the drop must be judged again with the chip's map. Drops add across levels,
+least this densely over the block, or the drop must be judged again with the chip's map. At a usual flip-chip
+pitch the block would not hold the limit: with a 150 um checkerboard, two bumps of each rail over the block, the
+sign-off drop analysis of layout r18 gave 19.3% on VDD and 20.3% on VSS (feed points from ``scripts/bump_map.py --pitch 150
+--first 89.5 34.5 --columns 2 --rows 2``, with the power check's 220 mW). The chip must therefore spread its supply
+over the block in its upper metal or redistribution layer down to the stated density. Drops add across levels,
 so the chip's supply path up to the bumps must be budgeted from what the chip keeps beyond the block's share.
 
 Sign-off status

@@ -47,7 +47,7 @@ layout_session = CHECK_LEFS="$(check_lefs)" CHECK_LIBS="$(call check_libs,$(call
 
 .PHONY: own-checks check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift check-cases
 
-own_checks := check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift
+own_checks := check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift handoff-check
 
 # every check runs, and the first miss does not hide the others
 own-checks:
