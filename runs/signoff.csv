@@ -4,7 +4,7 @@ dalkeith_ibuf,bench_frames_uncongested,704
 dalkeith_ibuf,bench_latency_worst_ns,32.594
 dalkeith_ibuf,bench_line_rate_pct,100
 dalkeith_ibuf,bench_lossless_drops,0
-dalkeith_ibuf,cell_area_um2,21326.8
+dalkeith_ibuf,cell_area_um2,20274.7
 dalkeith_ibuf,core_area_um2,69750.1
 dalkeith_ibuf,die_area_um2,72099.3
 dalkeith_ibuf,excepted_endpoints,1014
@@ -16,4 +16,4 @@ dalkeith_ibuf,power_mw,220.232
 dalkeith_ibuf,setup_slack_ns,0.055883
 dalkeith_ibuf,synth_cells,99388
 dalkeith_ibuf,timed_endpoints,132841
-dalkeith_ibuf,wire_length_um,1.27611e+06
+dalkeith_ibuf,wire_length_um,1.33344e+06
