@@ -162,3 +162,31 @@ OpenSTA passes no rising edge through a clock gate whose SE is held high, so in 
 them, from the router's timer, and sign-off times them, but they were not compared. The DEF and the database are
 copies of r13's and were not read again, and the GDS was read only for its top cell and box. No route was tried
 on the top, and there are no views at TT.
+
+Views of layout r18
+===================
+
+The release clone of commit 81a55ad rebuilt r18 and ran ``make own-checks``, which builds the views with ``make
+handoff`` and reads them back with ``make handoff-check``. Every compared port stayed within the 10 ps tolerance:
+
+.. list-table:: Largest differences on r18 (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Hand-off SDC against sign-off SDC
+     - Model against flat
+   * - func, SS
+     - 1.60
+     - 7.99 (hold from haddr[0])
+   * - func, FF
+     - 0.43
+     - 4.59 (hold from haddr[0])
+   * - shift, SS
+     - 1.33
+     - 1.61 (hold from scan_in[12])
+   * - shift, FF
+     - 2.47
+     - 1.01 (hold from scan_in[12])
+
+The abstract is 328.86 x 219.24 um with 1,757 signal pin shapes on M4 and 157 on M5, 60 VDD and 60 VSS straps on M9,
+M1 to M9 blocked, and no antenna statement.

@@ -5,8 +5,8 @@ dalkeith-ibuf runs
 Each row is one run of the flow at full size, at ``NUM_CLASSES = 2``, from the clock tree on. Runs p1 to r6 used
 the RTL of 99,195 synthesized cells and r7 on that of 99,377. Slack is in ps at the
 slow corner for setup and at the fast corner for hold. Up to the clock tree it is read on estimated wires, and on
-routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes, except r14 to r18, whose slack is the layout session's
-(runs/r18_path_excerpts.txt) until a whole run reads them. Overflow is the global router's last count of tracks over
+routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes, except r14 to r17, whose slack is the layout session's, and r19
+and r20, whose slack is the router's own. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -205,13 +205,13 @@ area over the core. The records named in the last column tell what each run deci
      - *Hold buffers by class*, hold margin of 5 ps on global routes
    * - r18
      - GDS
-     - +57.2
+     - +57.5
      - 0
-     - +6.8
+     - +6.9
      - 
      - 0
      - 48,127 (69%)
-     - *Hold buffers by class* and *Late packer gates, revisited*, gates fed earlier past 8 ps
+     - *Hold buffers by class* and *Late packer gates, revisited*, gates fed earlier past 8 ps; release run s3
    * - r19
      - GDS
      - +24.2
