@@ -358,8 +358,9 @@ so the chip's supply path up to the bumps must be budgeted from what the chip ke
 Sign-off status
 ===============
 
-The block is signed off at NUM_CLASSES = 2 on layout r13: the whole sign-off run passed in both modes at SS, TT and
-FF, and so did the project's own checks. It has 99,388 synthesized cells, 31,063 flops in 32 scan chains of 959 to
-970, and 139,814 placed cells on a core of 324.5 x 214.9 um. The timing views are written from that layout. Paths
-that touch the macros rest on the macros' typical-only timing views, so their figures are estimates, and the
-static drop holds only for a bump map at least as dense as the one given under Power.
+Release 1.0 is layout r18 at NUM_CLASSES = 2. The release run s3 on commit 81a55ad passed in both modes at SS, TT
+and FF with nothing open, and so did the project's own checks. It has 99,388 synthesized cells, 31,029 scan flops in
+32 chains of 959 to 970, and 125,384 placed cells on a core of 324.5 x 214.9 um, 13,319 of them hold buffers. The
+timing views are written from that layout. Paths that touch the macros rest on the macros' typical-only timing
+views, so their figures are estimates, and the static drop holds only for a bump map at least as dense as the one
+given under Power.

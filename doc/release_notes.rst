@@ -1,0 +1,62 @@
+===========================
+dalkeith-ibuf release notes
+===========================
+
+Release 1.0
+===========
+
+Release 1.0 is the hard block ``dalkeith_ibuf`` at NUM_CLASSES = 2, layout r18, from commit 81a55ad. The
+release run s3 (``signoff run signoff/dalkeith_ibuf.toml --release`` on a clean clone beside the locked
+limits, after ``make gds``) ended in ``SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, and the project's own checks passed on the same layout. The run
+is recorded in runs/signoff_s3.rst. Later commits change only records and documents.
+
+Hand-off views
+--------------
+
+``make handoff`` on the release commit rebuilds every view from the committed files, and ``make handoff-check``
+reads them back. No view is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/handoff
+   * - GDS and routed database
+     - dalkeith_ibuf.gds, dalkeith_ibuf.odb
+   * - abstract
+     - dalkeith_ibuf.lef
+   * - timing models, functional and shift, SS and FF
+     - dalkeith_ibuf_slow.lib, dalkeith_ibuf_fast.lib, dalkeith_ibuf_shift_slow.lib, dalkeith_ibuf_shift_fast.lib
+   * - netlist, parasitics, placed and routed design
+     - dalkeith_ibuf.v, dalkeith_ibuf.spef, dalkeith_ibuf.def
+   * - constraints, one a mode and corner
+     - dalkeith_ibuf_func_slow.sdc, dalkeith_ibuf_func_fast.sdc, dalkeith_ibuf_shift_slow.sdc,
+       dalkeith_ibuf_shift_fast.sdc
+
+*dalkeith-ibuf integration notes* give each view's corner, mode and generator, and what the chip must provide.
+
+Known limitations
+-----------------
+
+* The design is built with NUM_CLASSES = 2, the value whose synthesized size is nearest the plan. The planned size
+  is corrected from 80,000 to 97,843 cells, and the release has 99,388.
+* The three macros have typical-only timing views. Every path into or out of a macro, and the macros' 62 mW of
+  power, rest on them and are estimates, although the constraints give the macros a 10% derate in place of 5%.
+* The static drop of 3% holds for bumps of each rail 50 um apart over the block (a 35 um checkerboard of 16 um pads).
+  The chip's bump map must be at least as dense over the block, or the drop must be judged again. At a 150 um
+  checkerboard the drop analysis gave about 20% on each rail.
+* Frames that a packer drops itself, when all three of its cell registers are full on a first word, are not counted
+  in FRAME_DROPS.
+* LANE_OVERFLOW cannot be forced from the pins, and two enqueues on one class in consecutive cycles cannot occur
+  from the pins, so neither is exercised at the top level.
+* Five mutants of the sign-off draw survive the bench, each with its argument in *Mutant survivors of run s2*: two
+  change only the cycle timing of egress beats (the bank rotation of the cell write bus and the rest of a refused
+  frame), which the specification does not fix, two act only in scan shift, and one is argued equivalent. None was
+  proved equivalent.
+* core_clk skew is 51.9 ps at SS against 60, a margin of 8.1 ps. The latest registers are packer words behind clock
+  gates whose subtree the placement estimate shows as earlier than it routes.
+* 13,319 hold buffers remain. The lane input registers take 4,216 of them for the tester's shift-mode budget, with a
+  20 ps hold allowance in the flow's repair that covers a 4 to 13 ps move of these endpoints after the routed repair.
+* Capture with test_mode high and scan_en low is not a timed mode.
+* The DRC deck samples windows of the layout as the sign-off command draws them, not the whole layout.

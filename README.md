@@ -8,36 +8,42 @@ cells. Admission keeps per-port and per-class occupancy against XOFF/XON, guaran
 is implemented flat as `dalkeith_ibuf` on ASAP7 at 1.41 GHz, with 28 SRAM macros, sixteen lane clocks, hclk and
 scan_clk, in the modes `func` and `shift`.
 
-![routed layout](doc/images/layout.png)
+| Routed layout r18 | Placement of r18, by unit |
+|---|---|
+| ![routed layout](doc/images/layout.png) | ![placement by unit](doc/images/placement.png) |
 
-The design is signed off: `make signoff` on a clean clone of commit 9740f62 rebuilt layout r13 and gave
-SIGNOFF PASS in both modes at SS, TT and FF (run s2), and every one of the project's own checks passed on it. The
-table gives each target of the specification against the figures of that run; `runs/` records how each figure came
-about, and `signoff/pending` is empty.
+Release 1.0 is signed off: the release run s3 (`signoff run signoff/dalkeith_ibuf.toml --release` on a clean
+clone of commit 81a55ad beside the locked limits, after `make gds`) gave SIGNOFF PASS in both modes at SS, TT and FF,
+with nothing open, and every one of the project's own checks passed on the same layout (runs/signoff_s3.rst). The gives each target of the specification against the figures of
+layout r18. Timing, drop, DRC and LVS figures are the release run's; clock and Gray figures come from the project's
+own reports of r18 (runs/r18_clock_tree.txt, runs/r18_gray_report.txt, runs/r18_path_excerpts.txt), and the hold
+buffers from runs/r18_hold_buffers.txt. `signoff/pending` is empty, and *dalkeith-ibuf release notes* list the known
+limitations.
 
-| Target | Limit | r13, run s2 | Measured by |
+| Target | Limit | r18 | Measured by |
 |---|---|---|---|
-| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +55.9 ps (SS), shift +4.57 ns | sign-off slack check |
-| hold, both modes, SS, TT and FF | slack >= 0 | +7.3 ps (FF), +16.3 ps (SS) | sign-off slack check |
-| clock skew, every domain, SS and FF | <= 60 ps | core_clk 57.2 / 40.2, rxclk 20.8, hclk 9.5, scan_clk 57.2 / 48.0 | `make check-clock-tree` |
-| clock insertion, every domain, SS | <= 380 ps | core_clk 356.7, rxclk 147.3, hclk 122.1, scan_clk 356.5 | `make check-clock-tree` |
-| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 72.9 ps / 32.5 ps | `make check-gray` |
-| Gray pointer launch to capture | <= 700 ps | 261.6 ps / 136.0 ps | `make check-gray` |
+| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +57.5 ps (SS), shift +4.60 ns | sign-off slack check |
+| hold, both modes, SS, TT and FF | slack >= 0 | +6.9 ps (FF), +19.8 ps (SS) | sign-off slack check |
+| clock skew, every domain, SS and FF | <= 60 ps | core_clk 51.9 / 36.3, rxclk 20.9, hclk 9.1, scan_clk 51.9 / 44.8 | `make check-clock-tree` |
+| clock insertion, every domain, SS | <= 380 ps | core_clk 353.8, rxclk 147.9, hclk 121.7, scan_clk 352.0 | `make check-clock-tree` |
+| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 71.2 ps / 36.6 ps | `make check-gray` |
+| Gray pointer launch to capture | <= 700 ps | 281.6 ps / 146.9 ps | `make check-gray` |
 | last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | `make check-latency` on the RTL |
-| SLVT share of cells | <= 35% | 4.0% of 139,814 | `make check-vt-share` |
-| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 2.04%, VSS 2.20% | sign-off ir check |
-| outline and utilization | 1.5:1, 62% at the floorplan | 328.86 x 219.24 um, 62.0%, 70.5% routed | floorplan check, sign-off |
+| SLVT share of cells | <= 35% | 5.8% of 125,384 | `make check-vt-share` |
+| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 2.10%, VSS 2.12% | sign-off ir check |
+| outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), 62.0%, 69% routed | sign-off goals, floorplan check |
 | pin sides, layers, macro orientation, chains | as planned | held | floorplan check |
 | router markers, DRC, LVS | 0 | 0, pass, pass | sign-off routing, drc and lvs checks |
 | line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | bench, workload run |
 | lossless drops over the workload | 0 | 0 | bench, workload run |
 | coverage of lines and branches | >= 90% | 99.5%, 98.8% | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 16 | sign-off mutant check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 18 | sign-off mutant check |
 | synthesized cells | planned 97,843, corrected from 80,000 | 99,388 | sign-off size check at NUM_CLASSES = 2 |
 
-Figures with two values are at SS and FF. The core_clk skew leaves 2.8 ps of margin. RTL freeze is declared at
-commit b78b0ff (see the specification, "Planned size and RTL freeze"). The static drop is measured from the bump
-map that the integration notes give.
+Figures with two values are at SS and FF. r18 has 13,319 hold buffers, against 27,900 on r13 (*Hold buffers by
+class*), and its core_clk skew leaves 8.1 ps of margin (*Late packer gates, revisited*). RTL freeze is declared at
+commit b78b0ff (see the specification, "Planned size and RTL freeze"). The static drop is measured from the bump map
+that the integration notes give, which the chip must match.
 
 ## Building and testing
 
@@ -50,7 +56,11 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 |---|---|
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off run on the placed layout, the floorplan and route checks, and the equivalence of the routed netlist with the RTL |
 | `make gds` | synthesis, floorplan, placement, clock trees, routing, fill and GDS |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) under `build/handoff/` |
+| `make handoff` | the hand-off views (GDS, routed database, LEF, Liberty and SDC for each mode and corner, netlist, SPEF, DEF) under `build/handoff/`; `HANDOFF_RESULTS` names another results folder |
+| `make handoff-check` | reads the hand-off views as an integrator would and holds the models and the hand-off SDC to flat timing at ports of each interface; fails on a difference over 10 ps (`make handoff-check-case` shows it failing) |
+| `make layout-reports REPORT_RUN=rN REPORT_COMMIT=C` | the clock tree, Gray pointer and path excerpt reports of the routed layout, copied to `runs/` |
+| `make hold-buffers REPORT_RUN=rN REPORT_COMMIT=C` | the hold buffers of the routed layout by class, stage and binding mode, copied to `runs/` |
+| `make placement-picture REPORT_RUN=rN REPORT_COMMIT=C` | the placement picture by unit |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/dalkeith_ibuf.toml` and the project's own checks (`make own-checks`); fails if either fails. `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
 | `make model` | the two protocol models (outside CI) |
 | `make check-cases` | shows each of the project's own checks failing on its bad input |
