@@ -1,6 +1,6 @@
-===========================
+============================
 Late packer gates, revisited
-===========================
+============================
 
 On r13 the core tree met its skew limit by 2.8 ps (57.2 ps against 60 at the slow corner), with the latest register
 behind a packer word gate, so that a small change after release would break the limit first. The gates of the
