@@ -1,10 +1,11 @@
 #!/bin/sh
-# usage: equivalence.sh NETLIST FOLDER STAGES
+# usage: equivalence.sh NETLIST FOLDER STAGES [FILE_LIST]
 set -eu
 netlist=$(realpath "$1")
 mkdir -p "$2/in"
 folder=$(realpath "$2")
 stages=$3
+file_list=${4:-rtl/files.f}
 root=$(pwd)
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 top=dalkeith_ibuf
@@ -22,7 +23,7 @@ for macro in $macros; do
 done
 
 # reference from the RTL, macros as boxes and without the scan outputs, which the RTL ties low
-sources=$(sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f | grep -v -e '^[[:space:]]*[-+]' -e '^[[:space:]]*$' | sed "s@^@$root/@")
+sources=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -v -e '^[[:space:]]*[-+]' -e '^[[:space:]]*$' | sed "s@^@$root/@")
 lib_options=""
 for library in $libraries; do
     lib_options="$lib_options --lib $library"
