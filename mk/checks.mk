@@ -11,6 +11,7 @@ CHECK_NETLIST ?= $(check_results)/6_final.v
 CHECK_CHAIN_LIST ?= $(check_reports)/3_scan_chains.txt
 CHECK_FUNC_SDC ?= constraints/func.sdc
 CHECK_SHIFT_SDC ?= constraints/shift.sdc
+CHECK_RTL_LIST ?= rtl/files.f
 
 # targets that the sign-off command does not measure
 CLOCK_SKEW_LIMIT_PS := 60
@@ -86,10 +87,10 @@ check-vt-share:
 	python3 scripts/vt_share.py $(CHECK_DEF) --limit $(SLVT_LIMIT_PCT) --report $(CHECK_BUILD)/vt_share.rpt
 
 check-latency:
-	SIMULATE=$(SIMULATE) scripts/latency.sh $(CHECK_BUILD)/latency
+	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) scripts/latency.sh $(CHECK_BUILD)/latency
 
 check-xcheck:
-	SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_BUILD)/xcheck
+	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) scripts/xcheck.sh $(CHECK_BUILD)/xcheck
 
 check-scan-shift:
 	SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/scan $(CHECK_CHAIN_LIST)
@@ -113,5 +114,7 @@ check-cases:
 	$(call expect_miss,slvt_heavy,python3 scripts/vt_share.py tests/cases/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --report $(CHECK_BUILD)/cases/slvt_heavy.rpt); \
 	$(call expect_miss,latency_tready_low,SIMULATE=$(SIMULATE) scripts/latency.sh $(CHECK_BUILD)/cases/latency $$(cat tests/cases/latency_tready_low.args)); \
 	$(call expect_miss,xcheck_no_core_reset,SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_BUILD)/cases/xcheck $$(cat tests/cases/xcheck_no_core_reset.args)); \
+	sed -f tests/cases/lef_moved_pin.sed build/handoff/$(DESIGN_NAME).lef > $(CHECK_BUILD)/cases/lef_moved_pin.lef; \
+	$(call expect_miss,lef_moved_pin,python3 scripts/lef_compare.py build/handoff/$(DESIGN_NAME).lef $(CHECK_BUILD)/cases/lef_moved_pin.lef --report $(CHECK_BUILD)/cases/lef_moved_pin.rpt); \
 	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
 	exit $$failed

@@ -116,3 +116,19 @@ handoff-check-case: $(handoff)/$(DESIGN_NAME).lef $(handoff_work)/func_slow_view
 	  > $(handoff_work)/case/check.log 2>&1 || status=$$?; tail -n 1 $(handoff_work)/case/check.log; \
 	if [ $$status -eq 1 ]; then echo "case handoff_underated_model: missed as expected"; \
 	else echo "case handoff_underated_model: status $$status, not the expected miss"; exit 1; fi
+
+# The views of release 1.1 come from the ECO's layout into a folder of their own, and its abstract must give
+# the chip the same outline and pins as release 1.0.
+ifeq ($(HANDOFF_DIR),build/handoff)
+eco_handoff := build/handoff-$(ECO_NAME)
+
+.PHONY: handoff-eco handoff-lef-compare
+handoff: handoff-eco
+handoff-eco: $(eco_results)/6_final.gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(eco_results) HANDOFF_DIR=$(eco_handoff)
+	@$(MAKE) --no-print-directory handoff-lef-compare
+
+handoff-lef-compare: $(handoff)/$(DESIGN_NAME).lef
+	python3 scripts/lef_compare.py $(handoff)/$(DESIGN_NAME).lef $(eco_handoff)/$(DESIGN_NAME).lef \
+	  --report $(eco_handoff)/lef_compare.txt
+endif

@@ -21,7 +21,7 @@ python3 scripts/cell_models.py --kit "$kit" --output "$work/cells.v" \
 
 cat > "$work/files.f" <<LIST
 $work/cells.v
--f rtl/files.f
+-f ${RTL_LIST:-rtl/files.f}
 models/fakeram7_256x256.sv
 models/fakeram7_256x32.sv
 models/fakeregfile_64x64.sv
