@@ -399,7 +399,7 @@ The registers are reset by core_rst_n only. Bits not listed read 0.
      - [31:0]
      - 0
      - RO, any write clears
-     - frames of the port refused or cut, saturating
+     - frames of the port that do not leave the block whole, saturating
    * - 0x400 + 0x20q
      - XOFF
      - [10:0]
@@ -435,16 +435,59 @@ The registers are reset by core_rst_n only. Bits not listed read 0.
      - [31:0]
      - 0
      - RO, any write clears
-     - frames of the class refused or cut, saturating
+     - frames of the class refused or cut by admission, saturating
 
 A read returns the stored value, so a clamped write reads back clamped. XOFF, XON and LIMIT act only on lossless
 classes and GUARANTEE only on lossy ones, but all fields can be written and read whatever the class kind. The block
 does not check that thresholds are consistent. POOL_LIMIT must satisfy the rule in *dalkeith-ibuf specification*,
 section Shared-pool limit, or a lossless class can find no free cell below its limit.
 
-A drop counter counts a frame once, when a lossy frame is refused on its first cell or a lossless frame is cut at its
-LIMIT. Frames with FCS, length, decode or alignment errors are delivered with TUSER and are not counted, and neither
-are frames that a packer cuts or drops while the write bus waits for a free cell.
+FRAME_DROPS counts, exactly once, each frame of the port that arrives with a start and does not leave the block
+whole. The frames received by the port's MAC then equal the frames delivered on the stream plus FRAME_DROPS.
+
+.. list-table:: Frame losses
+   :header-rows: 1
+
+   * - Loss
+     - FRAME_DROPS
+     - CLASS_DROPS
+     - Counted at the end of
+   * - a lossy frame refused on its first cell
+     - 1
+     - 1
+     - the cycle in which frame_refused reaches the packer, at the earliest the third cycle after the cell's grant
+   * - a lossless frame cut at its LIMIT
+     - 1
+     - 1
+     - the same cycle, for the first refused cell
+   * - a frame that the packer cuts, because its three cell registers are busy when the frame needs another cell
+     - 1
+     - 0
+     - the cycle after the one in which a refusal of the cut frame's last cell would reach the packer. If admission
+       refuses that cell, the frame counts as refused instead
+   * - a frame that the packer drops whole, because its three cell registers are busy when its first word arrives
+     - 1
+     - 0
+     - the core cycle after the one in which the packer takes the first word
+   * - a frame with no bytes (a start followed at once by a terminate block with no data, or by an error block)
+     - 1
+     - 0
+     - the same cycle as a whole drop, whatever the room in the packer
+
+CLASS_DROPS counts only the decisions of its class's thresholds. A packer loss comes from the write bus waiting for a
+free cell, which is a matter of the port, and a frame that is dropped at its first word has no class yet, because the
+classifier reads bytes 12 to 14. A packer loss is counted whatever errors the frame carries, because the packer
+decides before the frame's end. Frames with FCS, length, decode or alignment errors that leave the block are delivered
+with TUSER and are not counted. A giant that ends on its held cell at MAX_FRAME leaves as a giant and is not counted,
+even when the packer had no register for its next word.
+
+Around a loss of alignment the equality can fail by a few frames. The descrambler keeps its history across the
+loss, so the first block after the port aligns again can decode as a start. The frame that it opens is delivered with
+TUSER, or, when it has no bytes, counted in FRAME_DROPS, although the link partner never sent it. A host that
+reconciles the counts should clear FRAME_DROPS after the port reports alignment again.
+
+Release 1.0 counted only the first two rows. Frames that a packer cut or dropped, and frames with no bytes, were
+counted in no register.
 
 Concurrent events
 =================
@@ -458,7 +501,11 @@ Concurrent events
      - an event that reaches the update pipeline in the cycle that the write takes effect, or in the next, may use
        either value. Later events use the new value. No count is changed by the write
    * - a drop counter clear and a drop counted in the same cycle
-     - clear, then count. The counter reads 1
+     - clear, then count. The counter reads 1, or for FRAME_DROPS the number of the port's losses counted in that
+       cycle
+   * - losses of one port counted in the same cycle (a refusal, a packer cut of an earlier frame, and a whole drop or
+       a frame with no bytes)
+     - FRAME_DROPS counts each of them, up to three in one cycle
    * - a drop counter at 0xFFFFFFFF and a new drop
      - the counter stays at 0xFFFFFFFF
    * - a W1C of a skew error bit and a new skew error of that port in the same cycle
