@@ -17,5 +17,16 @@ include $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 required_targets := model signoff test
 $(foreach target,$(required_targets),$(if $(wildcard mk/$(target).mk),,$(eval $(call missing_target,$(target)))))
 
+# CI runs the function checks beside the flow, since either alone takes most of its half hour. The sub-makes are
+# called through variables, because a recipe line that names MAKE runs even under make -n.
+ci_function_command = $(MAKE) --no-print-directory $(CI_FUNCTION_TARGETS)
+ci_flow_command = $(MAKE) --no-print-directory $(CI_TARGETS)
+
 .PHONY: ci
-ci: $(CI_TARGETS)
+ci:
+	@mkdir -p build
+	@status=0; \
+	  $(ci_function_command) > build/ci_function.log 2>&1 & function=$$!; \
+	  $(ci_flow_command) || status=1; \
+	  wait $$function || status=1; \
+	  echo "function checks:"; cat build/ci_function.log; exit $$status

@@ -92,10 +92,10 @@ eco-equivalence: $(eco_results)/6_final.def
 	THREADS=$(THREADS) $(equivalence_command) $(eco_results)/6_final.v $(FLOW_BUILD)/equivalence-$(ECO_NAME) \
 	  $(FLOW_BUILD)/synth/$(ECO_NAME)/stages $(eco_src)/rtl/files.f
 
-# the patched bench on the patched RTL, as CI runs the release's
+# the sign-off command's function checks on the patched copy
 .PHONY: test-eco
 test-eco: $(eco_src)/rtl/files.f
-	signoff run signoff/$(DESIGN_NAME)_$(ECO_NAME).toml --only lock,design,bench --out build/signoff/function-$(ECO_NAME)
+	signoff run signoff/$(DESIGN_NAME)_$(ECO_NAME).toml --only $(FUNCTION_CHECKS) --out build/signoff/function-$(ECO_NAME)
 
 # the except list of the ECO's sign-off configuration, from the stage's summary
 .PHONY: eco-except
@@ -103,7 +103,8 @@ eco-except: $(eco_results)/5_route.odb
 	python3 eco/frozen_except.py $(eco_root)/stage/cones.json $(eco_reports)/eco_summary.txt \
 	  signoff/$(DESIGN_NAME)_$(ECO_NAME).except.toml
 
-CI_TARGETS += test-eco eco-equivalence
+CI_FUNCTION_TARGETS := test-eco
+CI_TARGETS += eco-equivalence
 
 .PHONY: eco-route eco-gds eco
 eco-route: $(eco_results)/5_route.odb
