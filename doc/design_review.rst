@@ -4,7 +4,8 @@ dalkeith-ibuf design review
 
 The architecture was reviewed before design work by working concrete cases through it. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. DR-17 to DR-20 come from a
-second review of the revised design.
+second review of the revised design, and DR-21 to DR-24 from the review of the release 1.1 change, which worked
+directed cases on the packers and the cell buffer under a waiting write bus.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,33 @@ second review of the revised design.
      - The address, write data and write flag registers have no reset and load only when a new request may be
        raised, with the synchronized acknowledge low and the hclk side out of reset.
      - reset_min (hresetn at each cycle of a register write)
+   * - DR-21
+     - A refusal that arrives 5 or more cycles late, because the write bus waited for a free cell, lands after the
+       next frame's first cell was granted. The packer kills that frame's other cells and drops its words. The frame
+       is not counted, and its admitted first cell stays in an open chain that the next frame overwrites, so one cell
+       and its counts are never freed.
+     - serious
+     - None in release 1.1, which leaves the packers' refusal handling as released. The fix is to return the frame
+       identity with the refusal and match it in the packer, or to hold a first cell until the previous last cell of
+       its port has passed the loop stage. It needs its own ECO.
+     - not covered by the bench. Listed in *dalkeith-ibuf release notes*, release 1.1
+   * - DR-22
+     - A cell accepted on the write bus in the cycle in which its frame's refusal kills it in the packer: the grant
+       of the next cycle removes the next frame's head cell, which is never written. That frame is lost uncounted.
+     - serious
+     - None in release 1.1, as DR-21. The packer should ignore a grant whose cell it killed in the cycle before.
+     - not covered by the bench. Listed in the release notes
+   * - DR-23
+     - The packer's 2-bit frame identity advances on every start, so three frames that place no cell (dropped whole
+       or without bytes) during a bus wait give the next frame the identity of the frame being refused, which the
+       refusal then kills uncounted.
+     - moderate
+     - None in release 1.1, as DR-21. The identity should advance only when a frame places its first cell, as the
+       specification says.
+     - not covered by the bench. Listed in the release notes
+   * - DR-24
+     - The interface said that the frames received equal the frames delivered plus FRAME_DROPS, but a frame cut
+       after some of its cells were admitted is both delivered, truncated with TUSER, and counted.
+     - minor
+     - The interface states the balance less such cut frames.
+     - admission run (cut frames leave with TUSER at the predicted length and are counted)

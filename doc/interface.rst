@@ -443,7 +443,9 @@ does not check that thresholds are consistent. POOL_LIMIT must satisfy the rule 
 section Shared-pool limit, or a lossless class can find no free cell below its limit.
 
 FRAME_DROPS counts, exactly once, each frame of the port that arrives with a start and does not leave the block
-whole. The frames received by the port's MAC then equal the frames delivered on the stream plus FRAME_DROPS.
+whole. A frame that admission or the packer cuts after some of its cells were admitted also leaves, truncated and
+with TUSER set, so the frames received by the port's MAC equal the frames delivered on the stream plus FRAME_DROPS,
+less the frames cut in that way.
 
 .. list-table:: Frame losses
    :header-rows: 1
@@ -481,10 +483,17 @@ decides before the frame's end. Frames with FCS, length, decode or alignment err
 with TUSER and are not counted. A giant that ends on its held cell at MAX_FRAME leaves as a giant and is not counted,
 even when the packer had no register for its next word.
 
-Around a loss of alignment the equality can fail by a few frames. The descrambler keeps its history across the
+Around a loss of alignment this balance can fail by a few frames. The descrambler keeps its history across the
 loss, so the first block after the port aligns again can decode as a start. The frame that it opens is delivered with
 TUSER, or, when it has no bytes, counted in FRAME_DROPS, although the link partner never sent it. A host that
 reconciles the counts should clear FRAME_DROPS after the port reports alignment again.
+
+While the write bus waits for a free cell, a refusal can also reach the packer late. The packer can then take it for
+the port's next frame, remove the wrong cell when the refused cell is granted in the cycle of its refusal, or match
+it to a later frame of the same 2-bit identity after three frames that placed no cell. In each case a frame is lost
+without being counted, and in the first the next frame's admitted first cell is never freed. These faults of the
+packer's refusal handling are those of release 1.0 and are not changed in release 1.1 (*dalkeith-ibuf design
+review*, DR-21 to DR-23).
 
 Release 1.0 counted only the first two rows. Frames that a packer cut or dropped, and frames with no bytes, were
 counted in no register.

@@ -168,6 +168,17 @@ killed entry's error flag set. A killed entry has left the ring, no logic tests 
 allocates the entry again sets FILL and clears the error flag in the same cycle. The flag reaches the write bus only
 for a ready cell at the head. Both readings gave identical outputs in the twelve runs.
 
+Release 1.1
+===========
+
+The mutant check on the patched copy of release 1.1 (its function checks before the release run, with the bench of
+eco/eco1.patch) caught 27 of 30 and 18 of 20 control mutants, the bars being 26 and 14. Its survivors are draws 0,
+20, 100 and 107 of the table above, the same mutations with their lines moved by the patch, with the same
+arguments, and draw 3, the refused packer entry, which the check now reports as a survivor where run s2 set it
+aside. The argument above holds for it unchanged, since the patch's cut flag is written only with the entry's other
+flags and is read only at the head. Of the rest, draw 30 was proved equivalent and draw 5 (a clock gate's scan
+enable held at 0) set aside. None of the survivors touches the logic of the change.
+
 Bench run time
 ==============
 

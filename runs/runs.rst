@@ -6,7 +6,8 @@ Each row is one run of the flow at full size, at ``NUM_CLASSES = 2``, from the c
 the RTL of 99,195 synthesized cells and r7 on that of 99,377. Slack is in ps at the
 slow corner for setup and at the fast corner for hold. Up to the clock tree it is read on estimated wires, and on
 routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes, except r14 to r17, whose slack is the layout session's, and r19
-and r20, whose slack is the router's own. Overflow is the global router's last count of tracks over
+and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1.1 on r18's database; e1 and e2
+give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -230,6 +231,51 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 
      - *Hold buffers by class*, restitch in groups of eight leaves, router's own slack, not kept
+   * - e1
+     - ECO placement
+     - +23.0
+     - 
+     - +1.9
+     - 
+     - 
+     - 
+     - *ECO runs e1 to e5*, matched cone nets taken from the database, 147 start cells moved, stopped
+   * - e2
+     - ECO placement
+     - +25.3
+     - 
+     - +2.3
+     - 
+     - 
+     - 
+     - *ECO runs e1 to e5*, cut count registered, start cells locked for placement only, 147 moved, stopped
+   * - e3
+     - ECO GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - *ECO runs e1 to e5*, no cell moved, equiv failed on 142 registers
+   * - e4
+     - ECO GDS
+     - +28.4
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 
+     - *ECO runs e1 to e5*, whole cones, equiv and frozen passed, new bus_cut path the worst
+   * - e5
+     - ECO GDS
+     - +57.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 48,215 (69%)
+     - *ECO runs e1 to e5*, 45 ps setup margin on the new paths; release 1.1
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -326,6 +372,12 @@ latest register arrival, in ps; limits 60 and 380):
      - 353.8
      - 51.9
      - 352.0
+     - 20.9 at most
+   * - e5
+     - 51.8
+     - 353.9
+     - 51.8
+     - 352.2
      - 20.9 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no

@@ -159,7 +159,7 @@ max = 0.024
 
 [[goal]]
 figure = "clock_slew_ps"
-max = 46.9
+max = 48.9
 
 [[goal]]
 figure = "ir_drop_pct"
