@@ -17,3 +17,21 @@ dalkeith_ibuf,setup_slack_ns,0.055883
 dalkeith_ibuf,synth_cells,99388
 dalkeith_ibuf,timed_endpoints,132841
 dalkeith_ibuf,wire_length_um,1.33344e+06
+dalkeith_ibuf_eco1,bench_cycles,17061
+dalkeith_ibuf_eco1,bench_frames_uncongested,704
+dalkeith_ibuf_eco1,bench_latency_worst_ns,32.379
+dalkeith_ibuf_eco1,bench_line_rate_pct,100
+dalkeith_ibuf_eco1,bench_lossless_drops,0
+dalkeith_ibuf_eco1,cell_area_um2,20362.7
+dalkeith_ibuf_eco1,core_area_um2,69750.1
+dalkeith_ibuf_eco1,die_area_um2,72099.3
+dalkeith_ibuf_eco1,excepted_endpoints,1014
+dalkeith_ibuf_eco1,exceptions,36
+dalkeith_ibuf_eco1,hold_slack_ns,0.006876
+dalkeith_ibuf_eco1,max_delays_ns,5.3276
+dalkeith_ibuf_eco1,period_ns,0.7092
+dalkeith_ibuf_eco1,power_mw,220.377
+dalkeith_ibuf_eco1,setup_slack_ns,0.05746
+dalkeith_ibuf_eco1,synth_cells,99438
+dalkeith_ibuf_eco1,timed_endpoints,132937
+dalkeith_ibuf_eco1,wire_length_um,1.34908e+06
