@@ -49,7 +49,7 @@ $(eco_netlist): $(eco_src)/rtl/files.f FORCE
 eco-synth: $(eco_netlist)
 
 # cones of the new and changed registers, as edits of the release database
-$(eco_stamps)/cones.sum: $(eco_netlist) FORCE
+$(eco_stamps)/cones.sum: $(eco_netlist) $(base_results)/6_final.def FORCE
 	$(call content_stamp,$@,$(eco_stamps)/synth.sum \
 	  $(FLOW_BUILD)/stamps/base/finish.sum flow/eco_cones.py,)
 
