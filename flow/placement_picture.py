@@ -18,12 +18,14 @@ GROUPS = [
     ("clock tree", "#111111"),
     ("logic of no unit", "#c8c8c8"),
     ("inserted buffers", "#cfc96b"),
+    ("cells of an ECO", "#e0107a"),
 ]
 GROUP_INDEX = {name: index for index, (name, colour) in enumerate(GROUPS)}
 
 # Cells are far smaller than a pixel, so the buffers go underneath and the units show through them.
 DRAWING_ORDER = ["inserted buffers", "logic of no unit", "lanes", "ports", "cell write and banks",
-                 "link, queues and admission", "egress", "AHB and registers", "clock tree", "SRAM macros"]
+                 "link, queues and admission", "egress", "AHB and registers", "clock tree", "SRAM macros",
+                 "cells of an ECO"]
 
 UNITS = [
     (r"g_lane\[", "lanes"),
@@ -131,10 +133,14 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--start", help="DEF of the start of an ECO, whose new cells are drawn on top")
     arguments = parser.parse_args()
 
     sizes = read_lef_sizes(arguments.lef.split())
     units, die, components, nets = read_def(arguments.design)
+    start_names = None
+    if arguments.start:
+        start_names = {name for name, master, place in read_def(arguments.start)[2]}
 
     # cells by kind, with fillers, taps and end caps left out
     cells = {}
@@ -151,6 +157,8 @@ def main():
             continue
         elif CLOCK_NAMES.search(name) or master.startswith("ICG"):
             group = "clock tree"
+        elif start_names is not None and name not in start_names:
+            group = "cells of an ECO"
         elif BUFFER_NAMES.match(name):
             group = "inserted buffers"
         else:
@@ -191,6 +199,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(int(x), int(y), int(x + width * units), int(y + height * units))
+        if group == "cells of an ECO":
+            # a few pixels across, since a cell is far smaller than one
+            box = box.enlarged(int(0.8 * units))
         top.shapes(layers[GROUP_INDEX[group]]).insert(box)
         counts[group] += 1
     x0, y0, x1, y1 = (int(value) for value in die)
@@ -213,7 +224,8 @@ def main():
 
     write(arguments.title, x0, y1 + margin + 0.7 * line)
     entries = []
-    for name, colour in GROUPS:
+    shown = [group for group in GROUPS if group[0] != "cells of an ECO" or start_names is not None]
+    for name, colour in shown:
         note = ", drawn beneath" if name == "inserted buffers" else ""
         entries.append(f"{name} ({counts[name]}{note})")
     # columns as wide as their longest entry, at about 7.5 pixels a character of the view's font

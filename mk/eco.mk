@@ -106,6 +106,14 @@ eco-except: $(eco_results)/5_route.odb
 CI_FUNCTION_TARGETS := test-eco
 CI_TARGETS += eco-equivalence
 
+# placement of the ECO's layout by unit, with the cells that the ECO added drawn on top
+.PHONY: eco-picture
+eco-picture: $(eco_results)/6_final.def
+	@mkdir -p $(eco_root)
+	$(PICTURE_PYTHON) flow/placement_picture.py --def $< --start $(base_results)/6_final.def --lef "$(check_lefs)" \
+	  --width 800 --title "release 1.1, layout e5: the cells of the ECO on release 1.0's placement" \
+	  --output $(eco_root)/eco_cells.png
+
 .PHONY: eco-route eco-gds eco
 eco-route: $(eco_results)/5_route.odb
 eco-gds: $(eco_results)/6_final.gds
