@@ -355,8 +355,43 @@ sign-off drop analysis of layout r18 gave 19.3% on VDD and 20.3% on VSS (feed po
 over the block in its upper metal or redistribution layer down to the stated density. Drops add across levels,
 so the chip's supply path up to the bumps must be budgeted from what the chip keeps beyond the block's share.
 
+Release 1.1
+===========
+
+Release 1.1 changes FRAME_DROPS only (*dalkeith-ibuf interface*, section Registers). Its layout is release 1.0's
+routed database with the patch's cells added, so the chip sees the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.1 against release 1.0
+   * - outline, pins, pin layers, abstract
+     - unchanged. ``make handoff`` compares the two abstracts (scripts/lef_compare.py): the same size (328.86 by
+       219.24 um) and class, all 1,916 pins with their 2,034 shapes equal, and the same 13 obstruction shapes
+   * - Liberty models, netlist, SPEF, DEF, GDS, database
+     - new, from the ECO layout, in build/handoff-eco1 with the same names, and held to flat timing of that layout
+       by ``make handoff-check`` as release 1.0's are
+   * - clock insertion and skew
+     - within 0.2 ps of the table above at SS, with 24 more registers on core_clk
+   * - scan
+     - 31,053 flops in the same 32 chains, 959 to 982 flops a chain, with the same 17 lockup latches. The new flops
+       sit in chains 12, 13, 14, 15, 18, 21 and 22, and the tester's patterns must be written again from the new
+       netlist
+   * - power and drop
+     - 220.4 mW on the workload against 220.2, and a static drop of 2.12% on the worse rail, with the same bump
+       map
+   * - registers
+     - FRAME_DROPS counts packer losses and frames with no bytes. A driver that reconciles the MAC's received
+       frames with the delivered ones and FRAME_DROPS should clear FRAME_DROPS after a port aligns again
+
 Sign-off status
 ===============
+
+Release 1.1 is layout e5, layout r18 with the cells of the ECO. The release run s4 on commit 4727db7 passed in
+both modes at SS, TT and FF with nothing open, the frozen table and the ECO's targets included, and so did the
+project's own checks. It has 99,438 synthesized cells, 31,053 scan flops and 126,180 placed cells. Its views are in
+build/handoff-eco1.
 
 Release 1.0 is layout r18 at NUM_CLASSES = 2. The release run s3 on commit 81a55ad passed in both modes at SS, TT
 and FF with nothing open, and so did the project's own checks. It has 99,388 synthesized cells, 31,029 scan flops in

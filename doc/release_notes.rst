@@ -2,6 +2,48 @@
 dalkeith-ibuf release notes
 ===========================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional change, taken as an ECO on the routed database of layout r18:
+FRAME_DROPS now counts, once each, the frames that a packer cuts or drops whole for want of a cell register, and
+frames with no bytes (*dalkeith-ibuf interface*, section Registers, table Frame losses). CLASS_DROPS is unchanged.
+The change is eco/eco1.patch, which make applies to a copy of the RTL, model and bench under build/eco1, and the
+layout is release 1.0's with the patch's cones taken in (layout e5, runs/eco1.rst). The release run s4
+(``signoff run signoff/dalkeith_ibuf_eco1.toml --release`` on a clean clone of commit 4727db7 beside the locked
+limits, after ``make eco``) ended in ``SIGNOFF PASS dalkeith_ibuf_eco1: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``, and the project's own checks passed on the same layout (runs/signoff_s4.rst). Later commits change
+only records and documents.
+
+What differs from release 1.0
+-----------------------------
+
+* FRAME_DROPS counts packer cuts, whole-frame drops and frames with no bytes, and can step by up to three in one
+  cycle. A packer cut is counted a cycle after a refusal of its last cell would have been.
+* 24 new registers (cut flags, the whole-frame loss and the cut count's pipeline) and the new FRAME_DROPS step.
+  1,434 cells were added and 638 removed, no start cell moved or changed its size, and 3,001 nets were routed
+  again. The clock tree took the new flops on existing leaves, and the scan chains hold 31,053 flops (959 to 982 a
+  chain).
+* The outline, the pins and the abstract's pin shapes are those of release 1.0. The Liberty models, netlist,
+  SPEF, DEF and GDS are new, built with ``make handoff`` into build/handoff-eco1.
+
+Known limitations of release 1.1
+--------------------------------
+
+Those of release 1.0 below hold, except the packer-drop one, which release 1.1 fixes. In addition:
+
+* After a loss of alignment the first block can decode as a start, because the descrambler keeps its history. The
+  frame that it opens is delivered with TUSER or, with no bytes, counted in FRAME_DROPS, although the link partner
+  never sent it.
+* While the write bus waits for a free cell, a late refusal can be taken for the port's next frame, a refused cell
+  granted in the cycle of its refusal removes the next frame's head cell, and three frames that place no cell can
+  give a later frame the refused frame's identity. Each loses a frame without counting it, and the first also
+  leaves one cell and its counts allocated (*dalkeith-ibuf design review*, DR-21 to DR-23). These are faults of
+  release 1.0's refusal handling in the packers, found in the review of release 1.1 and not changed by it. They
+  need an ECO of their own.
+* The bench does not reach a clear that meets two losses in one cycle, a cut count together with a whole drop,
+  FRAME_DROPS saturating on a step of two or three, or a CLASS_DROPS clear that meets a count.
+
 Release 1.0
 ===========
 
@@ -47,7 +89,7 @@ Known limitations
   The chip's bump map must be at least as dense over the block, or the drop must be judged again. At a 150 um
   checkerboard the drop analysis gave about 20% on each rail.
 * Frames that a packer drops itself, when all three of its cell registers are full on a first word, are not counted
-  in FRAME_DROPS.
+  in FRAME_DROPS. Fixed in release 1.1.
 * LANE_OVERFLOW cannot be forced from the pins, and two enqueues on one class in consecutive cycles cannot occur
   from the pins, so neither is exercised at the top level.
 * Five mutants of the sign-off draw survive the bench, each with its argument in *Mutant survivors of run s2*: two

@@ -150,6 +150,15 @@ nets lose their wires and are routed again, globally and then in detail, and fil
    [INFO ANT-0002] Found 0 net violations.
 
 The stage takes about two minutes, detailed routing 8 s of it, and ``make eco`` from synthesis to GDS about seven.
+In a clean clone, ``make eco`` gave both DEFs of the working tree again, bit for bit, and r18's equals that of
+release run s3.
+
+CI takes the ECO with it. ``.ci/run`` on a clean clone of commit 646ea1c, with an empty HOME, passed in 18.4
+minutes: the sign-off command's function checks on the patched copy (bench 832 s, mutants 1,100 s) ran beside the
+flow, which went through r18, its checks and its equivalence, then the ECO stage through detailed routing and the
+proof of its netlist against the patched RTL (``Verdict: EQUIVALENT``). CI no longer runs the function checks on
+release 1.0's RTL and bench, which the ECO leaves unchanged; ``make signoff`` still runs them with the release's
+configuration.
 
 Runs
 ====

@@ -275,7 +275,7 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 0
      - 48,215 (69%)
-     - *ECO runs e1 to e5*, 45 ps setup margin on the new paths; release 1.1
+     - *ECO runs e1 to e5*, 45 ps setup margin on the new paths; release 1.1, release run s4
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
