@@ -488,12 +488,13 @@ loss, so the first block after the port aligns again can decode as a start. The 
 TUSER, or, when it has no bytes, counted in FRAME_DROPS, although the link partner never sent it. A host that
 reconciles the counts should clear FRAME_DROPS after the port reports alignment again.
 
-While the write bus waits for a free cell, a refusal can also reach the packer late. The packer can then take it for
-the port's next frame, remove the wrong cell when the refused cell is granted in the cycle of its refusal, or match
-it to a later frame of the same 2-bit identity after three frames that placed no cell. In each case a frame is lost
-without being counted, and in the first the next frame's admitted first cell is never freed. These faults of the
-packer's refusal handling are those of release 1.0 and are not changed in release 1.1 (*dalkeith-ibuf design
-review*, DR-21 to DR-23).
+A refusal can reach the packer late while the write bus waits for a free cell. From release 1.2 the packer holds a
+frame's first cell until admission has decided every earlier cell of its port, so the refusal always meets the
+frame that it refuses, and a frame that places no cell takes no identity (*dalkeith-ibuf specification*, section
+Refusal protocol). Releases 1.0 and 1.1 could take a late refusal for the port's next frame, remove the wrong cell
+when the refused cell was granted in the cycle of its refusal, or match it to a later frame of the same 2-bit
+identity after three frames that placed no cell. In each case a frame was lost without being counted, and in the
+first the next frame's admitted first cell was never freed (*dalkeith-ibuf design review*, DR-21 to DR-23).
 
 Release 1.0 counted only the first two rows. Frames that a packer cut or dropped, and frames with no bytes, were
 counted in no register.
