@@ -75,45 +75,102 @@ proc dead {inst} {
   return 1
 }
 
+proc sweep {front} {
+  set block [ord::get_db_block]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net_name [lsort -unique $front] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq "" || ![dead $driver]} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [$iterm isInputSignal]} {
+          lappend next [$input getName]
+          touch $input
+        }
+      }
+      lappend ::swept "[$driver getName] [[$driver getMaster] getName]"
+      odb::dbInst_destroy $driver
+      if {[llength [$net getITerms]] == 0} {
+        unset -nocomplain ::touched($net_name)
+        odb::dbNet_destroy $net
+      }
+    }
+    set front $next
+  }
+}
+
 set swept {}
 set front {}
 foreach {name net} $eco_old_data {
   lappend front [$net getName]
 }
-while {[llength $front] > 0} {
-  set next {}
-  foreach net_name [lsort -unique $front] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+sweep $front
+
+# Registers that the patch removes lose their data input first, so that the sweep takes the logic that only they
+# read. They then leave their scan chain, which closes over them, and their clock leaf. The chain's next element
+# must by then be their only load.
+set front {}
+foreach inst $eco_removed_regs {
+  set iterm [$inst findITerm D]
+  set net [$iterm getNet]
+  touch $net
+  lappend front [$net getName]
+  $iterm disconnect
+}
+sweep $front
+
+foreach inst $eco_removed_regs {
+  set name [$inst getName]
+  set chain_net [[$inst findITerm QN] getNet]
+  set successor ""
+  foreach iterm [$chain_net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst} {
       continue
     }
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_lockup_* [$other getName]] ||
+        [string match scan_out_buffer_* [$other getName]]} {
+      set successor $iterm
+    } else {
+      error "eco: removed register $name still drives [$other getName]"
     }
-    if {$loads > 0 || $driver eq "" || ![dead $driver]} {
+  }
+  if {$successor eq ""} {
+    error "eco: removed register $name has no successor in its chain"
+  }
+  set chain_in [[$inst findITerm SI] getNet]
+  $successor disconnect
+  $successor connect $chain_in
+  touch $chain_in
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![signal_pin $iterm]} {
       continue
     }
-    foreach iterm [$driver getITerms] {
-      set input [$iterm getNet]
-      if {$input ne "NULL" && [$iterm isInputSignal]} {
-        lappend next [$input getName]
-        touch $input
-      }
-    }
-    lappend swept "[$driver getName] [[$driver getMaster] getName]"
-    odb::dbInst_destroy $driver
-    if {[llength [$net getITerms]] == 0} {
-      unset -nocomplain ::touched($net_name)
+    touch $net
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      unset -nocomplain ::touched([$net getName])
       odb::dbNet_destroy $net
     }
   }
-  set front $next
+  puts $summary "removed register $name [[$inst getMaster] getName], chain closed over it"
+  odb::dbInst_destroy $inst
 }
 puts $summary "cells swept: [llength $swept]"
 foreach line $swept {

@@ -205,6 +205,28 @@ class Design:
             stack.pop()
         return cache[net]
 
+    def reached(self, registers, directions):
+        # endpoints that the outputs of the given registers reach through logic
+        points = set()
+        work = [net for name in registers for pin, net in self.cells[name][1].items()
+                if directions[self.cells[name][0]][pin] == "OUTPUT"]
+        seen = set()
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if self.ports.get(net) == "output":
+                points.add(("", net))
+            for name, pin in self.loads.get(net, []):
+                master, pins = self.cells[name]
+                if self.is_boundary(master):
+                    if pin not in ("CLK", "clk"):
+                        points.add((name, pin))
+                    continue
+                work.extend(out for out_pin, out in pins.items() if directions[master][out_pin] == "OUTPUT")
+        return points
+
     def endpoints(self):
         points = {}
         for name, (master, pins) in self.cells.items():
@@ -232,7 +254,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--rounds", type=int, default=16)
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
     args = parser.parse_args()
 
     directions, blocks = read_lef_pins(args.lef)
@@ -244,8 +266,9 @@ def main():
     removed = sorted(f"{name}/{pin}" for (name, pin) in start_points if (name, pin) not in patched_points)
     removed_registers = sorted(name for name, (master, _) in start.cells.items()
                                if start.is_register(master) and name not in patched.cells)
-    if removed_registers:
-        sys.exit(f"the patch removes registers, which this stage does not handle: {removed_registers[:10]}")
+    unknown = [name for name in removed_registers if not re.match(r"^DFF[HL]QNx[123]_", start.cells[name][0])]
+    if unknown:
+        sys.exit(f"removed registers of a kind this stage cannot take out: {unknown}")
 
     # An endpoint has changed when random values at the cone starts give it other values in the two netlists.
     # Synthesis restructures logic far from the patch, so the structure alone does not tell.
@@ -259,10 +282,14 @@ def main():
                 continue
             if patched.values(net, functions, seed, 256) != start.values(start_points[point], functions, seed, 256):
                 changed.add(point)
-    changed = sorted(changed)
 
+    # Random values rarely reach a condition of many bits, such as a request that needs one register state, a
+    # first cell and a wait. Every endpoint that reads a new register, or read a removed one, changes by structure.
     new_registers = sorted(name for name, (master, _) in patched.cells.items()
                            if patched.is_register(master) and name not in start.cells)
+    changed.update(point for point in start.reached(removed_registers, directions) if point in patched_points)
+    changed.update(point for point in patched.reached(new_registers, directions) if point in patched_points)
+    changed = sorted(changed)
     unknown = [name for name in new_registers if not re.match(r"^DFF[HL]QNx[123]_", patched.cells[name][0])]
     if unknown:
         sys.exit(f"new registers of a kind this stage cannot place: {unknown}")
@@ -308,6 +335,7 @@ def main():
     emit("set eco_changed_regs {}")
     emit("set eco_new_regs {}")
     emit("set eco_old_data {}")
+    emit("set eco_removed_regs {}")
     emit("proc eco_find_inst {name} {")
     emit("  set inst [[ord::get_db_block] findInst $name]")
     emit("  if {$inst == \"NULL\"} { error \"eco: no instance $name in the start database\" }")
@@ -412,12 +440,17 @@ def main():
         emit("$iterm disconnect")
         emit(f"$iterm connect ${net_ref(net)}")
 
+    emit("# removed registers, which leave their chains in the stage")
+    for name in removed_registers:
+        emit(f"lappend eco_removed_regs [eco_find_inst {{{database_name(name)}}}]")
+
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     # the start netlist's cells that feed only changed endpoints, which the stage should find dead
     start_cone = set()
     work = [start_points[point] for point in changed if point in start_points]
+    work += [start.cells[name][1]["D"] for name in removed_registers]
     while work:
         net = work.pop()
         if net not in start.driver:
@@ -429,7 +462,7 @@ def main():
         start_cone.add(name)
         work.extend(net for pin, net in pins.items() if directions[master][pin] != "OUTPUT")
     kept = set()
-    work = [net for point, net in start_points.items() if point not in set(changed)]
+    work = [net for point, net in start_points.items() if point not in set(changed) and point[0] not in removed_registers]
     while work:
         net = work.pop()
         if net not in start.driver:
@@ -445,6 +478,7 @@ def main():
         "start_cone_cells": len(start_cone),
         "start_cells_left_dead": len(start_cone - kept),
         "new_registers": new_registers,
+        "removed_registers": removed_registers,
         "changed_endpoints": changed_existing,
         "removed_endpoints": removed,
         "cone_cells": len(cone_cells),
@@ -456,7 +490,8 @@ def main():
         summary["cone_cells_by_master"][master] = summary["cone_cells_by_master"].get(master, 0) + 1
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1, sort_keys=True)
-    print(f"eco cones: {len(new_registers)} new registers, {len(changed_existing)} changed endpoints, "
+    print(f"eco cones: {len(new_registers)} new registers, {len(removed_registers)} removed registers, "
+          f"{len(changed_existing)} changed endpoints, "
           f"{len(cone_cells)} cone cells, {len(boundary_nets)} cone inputs")
 
 

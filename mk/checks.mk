@@ -12,7 +12,7 @@ CHECK_CHAIN_LIST ?= $(check_reports)/3_scan_chains.txt
 CHECK_FUNC_SDC ?= constraints/func.sdc
 CHECK_SHIFT_SDC ?= constraints/shift.sdc
 CHECK_RTL_LIST ?= rtl/files.f
-CHECK_TB_DIR ?= build/eco1/src/tb
+CHECK_TB_DIR ?= build/$(ECO_NAME)/src/tb
 
 # targets that the sign-off command does not measure
 CLOCK_SKEW_LIMIT_PS := 60
@@ -101,8 +101,8 @@ check-scan-shift:
 
 # the admission run of the patched bench with a monitor bound into the design: every port must meet both
 # coincidences that the run sweeps for
-check-loss-watch: build/eco1/src/rtl/files.f
-	SIMULATE=$(SIMULATE) RTL_LIST=build/eco1/src/rtl/files.f TB_DIR=$(CHECK_TB_DIR) scripts/loss_watch.sh $(CHECK_BUILD)/loss_watch
+check-loss-watch: build/$(ECO_NAME)/src/rtl/files.f
+	SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f TB_DIR=$(CHECK_TB_DIR) scripts/loss_watch.sh $(CHECK_BUILD)/loss_watch
 
 # Each check must miss on its bad input in tests/cases (status 1), not merely fail to run (status 2).
 expect_miss = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$$?; \
@@ -114,7 +114,7 @@ expect_refusal = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$
   if [ $$status -eq 2 ]; then echo "case $(1): refused as expected"; \
   else echo "case $(1): status $$status, not the expected refusal"; tail -n 5 $(CHECK_BUILD)/cases/$(1).log; failed=1; fi
 
-check-cases: build/eco1/src/rtl/files.f
+check-cases: build/$(ECO_NAME)/src/rtl/files.f
 	@mkdir -p $(CHECK_BUILD)/cases
 	@failed=0; \
 	$(call expect_miss,clock_late_source,$(call layout_session,clock_tree,func,slow,tests/cases/clock_late_source.sdc,$(CHECK_BUILD)/cases/clock_late_source.rpt,$(CHECK_BUILD)/cases/clock_late_source.session.log)); \
@@ -125,6 +125,6 @@ check-cases: build/eco1/src/rtl/files.f
 	$(call expect_miss,xcheck_no_core_reset,SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_BUILD)/cases/xcheck $$(cat tests/cases/xcheck_no_core_reset.args)); \
 	sed -f tests/cases/lef_moved_pin.sed build/handoff/$(DESIGN_NAME).lef > $(CHECK_BUILD)/cases/lef_moved_pin.lef; \
 	$(call expect_miss,lef_moved_pin,python3 scripts/lef_compare.py build/handoff/$(DESIGN_NAME).lef $(CHECK_BUILD)/cases/lef_moved_pin.lef --report $(CHECK_BUILD)/cases/lef_moved_pin.rpt); \
-	$(call expect_miss,loss_watch_one_attempt,SIMULATE=$(SIMULATE) RTL_LIST=build/eco1/src/rtl/files.f TB_DIR=build/eco1/src/tb scripts/loss_watch.sh $(CHECK_BUILD)/cases/loss_watch $$(cat tests/cases/loss_watch_one_attempt.args)); \
+	$(call expect_miss,loss_watch_one_attempt,SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f TB_DIR=build/$(ECO_NAME)/src/tb scripts/loss_watch.sh $(CHECK_BUILD)/cases/loss_watch $$(cat tests/cases/loss_watch_one_attempt.args)); \
 	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
 	exit $$failed

@@ -7,18 +7,27 @@ own_checks_command = $(MAKE) --no-print-directory own-checks
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OPTIONS ?=
 
-# Release 1.0 and its ECO, each with the command and the project's own checks on its own layout.
-eco_check_variables = CHECK_VARIANT=$(ECO_NAME) CHECK_BUILD=build/checks-$(ECO_NAME) \
-  CHECK_RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f \
-  HANDOFF_RESULTS=$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_NAME) HANDOFF_DIR=build/handoff-$(ECO_NAME)
+# The newest release by default, with the command and the project's own checks on its layout. RELEASE=1.1 or
+# RELEASE=1.0 judges an earlier release on its own layout, which make rebuilds as released.
+RELEASE ?= 1.2
+release_eco_1.0 := base
+release_eco_1.1 := eco1
+release_eco_1.2 := eco2
+signoff_eco := $(release_eco_$(RELEASE))
+signoff_config := signoff/$(DESIGN_NAME)$(if $(filter base,$(signoff_eco)),,_$(signoff_eco)).toml
+signoff_variables := $(if $(filter base,$(signoff_eco)),,ECO_NAME=$(signoff_eco) CHECK_VARIANT=$(signoff_eco) \
+  CHECK_BUILD=build/checks-$(signoff_eco) CHECK_RTL_LIST=build/$(signoff_eco)/src/rtl/files.f \
+  HANDOFF_RESULTS=$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(signoff_eco) \
+  HANDOFF_DIR=build/handoff-$(signoff_eco))
+signoff_layout_command = $(MAKE) --no-print-directory $(if $(filter base,$(signoff_eco)),gds,eco-gds) $(signoff_variables)
 
 .PHONY: signoff
-signoff: gds eco-gds
+signoff:
+	$(if $(signoff_eco),,$(error RELEASE $(RELEASE) is not a release of this project))
+	@$(signoff_layout_command)
 	@status=0; \
-	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) signoff/$(DESIGN_NAME).toml || status=1; \
-	  $(own_checks_command) || status=1; \
-	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) signoff/$(DESIGN_NAME)_$(ECO_NAME).toml || status=1; \
-	  $(own_checks_command) $(eco_check_variables) || status=1; \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) $(signoff_config) || status=1; \
+	  $(own_checks_command) $(signoff_variables) || status=1; \
 	  exit $$status
 
 # feed points of the sign-off configuration, from the bump map and the power grid
