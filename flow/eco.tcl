@@ -274,7 +274,13 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# A leaf takes at most ECO_LEAF_FLOPS of one ECO's flops (0 for no bound, as in release 1.1), and with a bound each
+# new flop moves beside the register whose leaf it joins. A stub of 20 um to a flop in the cones' cluster raised a
+# leaf's clock slew by 8 ps at SS, and seven flops on one leaf by 12 ps. The data wires to the flop lengthen instead,
+# and the repair below follows them.
 array set tree_cache {}
+array set leaf_taken {}
+set leaf_bound $::env(ECO_LEAF_FLOPS)
 foreach entry $eco_new_regs {
   lassign $entry inst reference_name
   set reference [eco_find_inst $reference_name]
@@ -293,6 +299,10 @@ foreach entry $eco_new_regs {
   set nearest ""
   foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate best sink
+    set sink_leaf [[[$sink findITerm CLK] getNet] getName]
+    if {$leaf_bound > 0 && [info exists leaf_taken($sink_leaf)] && $leaf_taken($sink_leaf) >= $leaf_bound} {
+      continue
+    }
     set chain_net [[$sink findITerm QN] getNet]
     set successor ""
     foreach iterm [$chain_net getITerms] {
@@ -311,6 +321,10 @@ foreach entry $eco_new_regs {
     error "eco: no chain register on the clock tree of [$inst getName]"
   }
   set leaf [[$nearest findITerm CLK] getNet]
+  incr leaf_taken([$leaf getName])
+  if {$leaf_bound > 0} {
+    $inst setLocation {*}[$nearest getLocation]
+  }
   [$inst findITerm CLK] connect $leaf
   touch $leaf
   $successor disconnect

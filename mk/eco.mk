@@ -8,8 +8,12 @@ eco_start_eco2 := eco1
 eco_patches_eco1 := eco/eco1.patch
 eco_patches_eco2 := eco/eco1.patch eco/eco2.patch
 eco_title_eco1 := release 1.1, layout e5: the cells of the ECO on release 1.0's placement
-eco_title_eco2 := release 1.2: the cells of the second ECO on release 1.1's placement
+eco_title_eco2 := release 1.2, layout e9: the cells of the second ECO on release 1.1's placement
+# new flops that one clock leaf may take in the stage, 0 for no bound as in release 1.1
+eco_leaf_flops_eco1 := 0
+eco_leaf_flops_eco2 := 2
 ECO_START := $(eco_start_$(ECO_NAME))
+ECO_LEAF_FLOPS := $(eco_leaf_flops_$(ECO_NAME))
 ECO_PATCHES := $(eco_patches_$(ECO_NAME))
 $(if $(ECO_START),,$(error ECO_NAME $(ECO_NAME) is not a release of this project))
 
@@ -30,7 +34,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(IBUF_ROOT)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(eco_netlist)) SDC_FILE=$(abspath $(SDC_FILE)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  $(pnr_variables)
+  ECO_LEAF_FLOPS=$(ECO_LEAF_FLOPS) $(pnr_variables)
 
 # The recursive synthesis runs with the ECO's name as its variant, where the flow's own rules serve.
 ifneq ($(VARIANT),$(ECO_NAME))
@@ -86,7 +90,7 @@ $(eco_root)/stage/cones.tcl: $(eco_stamps)/cones.sum | $(start_results)/6_final.
 
 # the stage on the earlier release's final database: cones, sweep, placement, clock and scan, repair, routing and fill
 $(eco_stamps)/stage.sum: $(eco_stamps)/cones.sum FORCE
-	$(call content_stamp,$@,$(eco_stamps)/cones.sum flow/eco.tcl,$(call settings,$(later_names)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	$(call content_stamp,$@,$(eco_stamps)/cones.sum flow/eco.tcl,$(call settings,$(later_names)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_FLOPS=$(ECO_LEAF_FLOPS))
 
 $(eco_results)/5_route.odb: $(eco_stamps)/stage.sum | $(eco_root)/stage/cones.tcl
 	@mkdir -p $(eco_results)
