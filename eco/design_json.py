@@ -2,6 +2,7 @@
 """Design description of the patched copy: the release's, with sources and bench read from the copy."""
 
 import json
+import os
 import sys
 
 
@@ -20,6 +21,14 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+
+    # a patch that changes the bench's runs gives their list in the copy's tb/runs.txt
+    runs = os.path.join(copy, "tb", "runs.txt")
+    if os.path.exists(runs):
+        plusargs = [line.strip() for line in open(runs) if line.strip()]
+        if not plusargs:
+            sys.exit(f"{runs} lists no run")
+        design["bench"]["plusargs"] = plusargs
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
 

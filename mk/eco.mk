@@ -41,7 +41,7 @@ ifneq ($(VARIANT),$(ECO_NAME))
 
 # patched copy, with its own file list and a design description for the sign-off configuration
 $(eco_stamps)/source.sum: FORCE
-	$(call content_stamp,$@,$(ECO_PATCHES) $(eco_sources) rtl/files.f design.json,)
+	$(call content_stamp,$@,$(ECO_PATCHES) $(eco_sources) rtl/files.f design.json eco/design_json.py,)
 
 $(eco_src)/rtl/files.f: $(eco_stamps)/source.sum
 	rm -rf $(eco_src)
