@@ -1,3 +1,226 @@
+diff -ruN a/rtl/dalkeith_ibuf.sv b/rtl/dalkeith_ibuf.sv
+--- a/rtl/dalkeith_ibuf.sv
++++ b/rtl/dalkeith_ibuf.sv
+@@ -171,6 +171,7 @@
+   logic [NUM_PORTS*3-1:0] cell_class;
+   logic [NUM_PORTS-1:0] cell_gnt;
+   logic [NUM_PORTS-1:0] frame_refused;
++  logic [NUM_PORTS-1:0] cell_decided;
+   logic [NUM_PORTS-1:0] cell_cut;
+   logic [NUM_PORTS-1:0] frame_lost;
+ 
+@@ -203,6 +204,7 @@
+       .cell_cut        (cell_cut[p]),
+       .cell_gnt        (cell_gnt[p]),
+       .frame_refused   (frame_refused[p]),
++      .cell_decided    (cell_decided[p]),
+       .frame_lost      (frame_lost[p])
+     );
+   end
+@@ -224,6 +226,7 @@
+     .cell_cut            (cell_cut),
+     .cell_gnt            (cell_gnt),
+     .frame_refused       (frame_refused),
++    .cell_decided        (cell_decided),
+     .frame_lost          (frame_lost),
+     .pool_limit          (pool_limit),
+     .port_quota          (port_quota),
+diff -ruN a/rtl/ibuf_admit.sv b/rtl/ibuf_admit.sv
+--- a/rtl/ibuf_admit.sv
++++ b/rtl/ibuf_admit.sv
+@@ -50,6 +50,7 @@
+   output logic                    event_stale,
+ 
+   output logic [NUM_PORTS-1:0]    frame_refused,
++  output logic [NUM_PORTS-1:0]    cell_decided,
+   input  logic [NUM_PORTS-1:0]    frame_lost,
+   output logic [31:0]             xoff_state,
+ 
+@@ -261,6 +262,7 @@
+   // commit stage
+   logic [31:0]          drop_class;
+   logic [NUM_PORTS-1:0] drop_port;
++  logic [NUM_PORTS-1:0] decided_port;
+   logic [11:0] event_class_count;
+   logic [10:0] event_xoff;
+   logic [10:0] event_xon;
+@@ -272,6 +274,7 @@
+       event_valid <= 1'b0;
+       drop_class <= '0;
+       drop_port <= '0;
++      decided_port <= '0;
+     end else begin
+       event_valid <= read_valid;
+       for (int q = 0; q < 32; q++) begin
+@@ -279,6 +282,7 @@
+       end
+       for (int p = 0; p < NUM_PORTS; p++) begin
+         drop_port[p] <= drop & (read_port == 2'(p));
++        decided_port[p] <= read_valid & ~read_dequeue & (read_port == 2'(p));
+       end
+     end
+   end
+@@ -305,6 +309,7 @@
+   end
+ 
+   assign frame_refused = drop_port;
++  assign cell_decided = decided_port;
+ 
+   // pause state
+   always_ff @(posedge core_clk) begin
+diff -ruN a/rtl/ibuf_buffer.sv b/rtl/ibuf_buffer.sv
+--- a/rtl/ibuf_buffer.sv
++++ b/rtl/ibuf_buffer.sv
+@@ -18,6 +18,7 @@
+   input  logic [NUM_PORTS-1:0]       cell_cut,
+   output logic [NUM_PORTS-1:0]       cell_gnt,
+   output logic [NUM_PORTS-1:0]       frame_refused,
++  output logic [NUM_PORTS-1:0]       cell_decided,
+   input  logic [NUM_PORTS-1:0]       frame_lost,
+ 
+   // configuration
+@@ -173,6 +174,7 @@
+     .event_end      (event_end),
+     .event_stale    (event_stale),
+     .frame_refused  (frame_refused),
++    .cell_decided   (cell_decided),
+     .frame_lost     (frame_lost),
+     .xoff_state     (xoff_state),
+     .stat_read      (stat_read),
+diff -ruN a/rtl/ibuf_packer.sv b/rtl/ibuf_packer.sv
+--- a/rtl/ibuf_packer.sv
++++ b/rtl/ibuf_packer.sv
+@@ -23,6 +23,7 @@
+   output logic         cell_cut,
+   input  logic         cell_gnt,
+   input  logic         frame_refused,
++  input  logic         cell_decided,
+   output logic         frame_lost
+ );
+ 
+@@ -30,9 +31,6 @@
+   // finds all three registers taken
+   localparam int CELLS = 3;
+ 
+-  // a refusal must arrive within this many cycles of the grant it answers
+-  localparam logic [2:0] REFUSE_WINDOW = 3'd4;
+-
+   localparam logic [2:0] FREE = 3'd0;
+   localparam logic [2:0] FILL = 3'd1;
+   localparam logic [2:0] HELD = 3'd2;
+@@ -83,7 +81,7 @@
+   logic [1:0]  tail;
+   logic [1:0]  frame_id;
+   logic [1:0]  granted_frame;
+-  logic [2:0]  gap;
++  logic [1:0]  undecided;
+   logic        dropping;
+   logic        frame_has_cell;
+   logic        has_fill;
+@@ -110,6 +108,7 @@
+   logic [CELLS-1:0] kill;
+   logic [1:0] kill_count;
+   logic        refuse_open;
++  logic        head_killed;
+   logic        grant;
+   logic [1:0]  removed;
+ 
+@@ -134,7 +133,8 @@
+   end
+ 
+   assign refuse_open = frame_refused && (frame_id == granted_frame) && (has_fill || has_held || (frame_has_cell && !dropping));
+-  assign grant = cell_req & cell_gnt;
++  // a grant that follows the kill of its head belongs to the killed cell, which admission refuses in turn
++  assign grant = cell_req & cell_gnt & !head_killed;
+   assign removed = kill_position[0] ? kill_count : {1'b0, grant};
+   assign tail = ring(head, count);
+ 
+@@ -160,7 +160,9 @@
+   logic        whole_loss;
+ 
+   assign new_frame = word_q & sof_q;
+-  assign word_frame = new_frame ? frame_id + 2'd1 : frame_id;
++  // the identity advances when a frame places its first cell. the frame awaiting decisions and the frames in the
++  // three registers are then at most four, which two bits tell apart
++  assign word_frame = (new_frame || !frame_has_cell) ? frame_id + 2'd1 : frame_id;
+   assign take = word_q && (new_frame || !dropping);
+   assign zero_bytes = (nbytes_q == 4'd0);
+   assign need_entry = !has_fill || new_frame;
+@@ -199,7 +201,6 @@
+       held_index <= 2'd0;
+     end else begin
+       if (new_frame) begin
+-        frame_id <= word_frame;
+         frame_has_cell <= 1'b0;
+         dropping <= 1'b0;
+       end
+@@ -208,6 +209,7 @@
+       end
+       if (take) begin
+         if (write_word) begin
++          frame_id <= word_frame;
+           frame_has_cell <= 1'b1;
+           if (close_giant) begin
+             has_fill <= 1'b0;
+@@ -375,21 +377,24 @@
+       head <= 2'd0;
+       count <= 2'd0;
+       granted_frame <= 2'd0;
+-      gap <= 3'd0;
++      undecided <= 2'd0;
++      head_killed <= 1'b0;
+     end else begin
+       head <= ring(head, removed);
+       count <= count - removed + 2'(write_word && need_entry && !suppress);
+       if (grant) begin
+         granted_frame <= head_frame;
+       end
+-      if (grant && cell_last) begin
+-        gap <= REFUSE_WINDOW;
+-      end else if (gap != 3'd0) begin
+-        gap <= gap - 3'd1;
+-      end
++      undecided <= undecided + 2'(cell_gnt) - 2'(cell_decided);
++      head_killed <= kill_position[0];
+     end
+   end
+ 
++  // one frame at most has cells between grant and decision, so a refusal always names the last granted frame
++  assert property (@(posedge clk) disable iff (rst) frame_refused |-> (undecided != 2'd0));
++  assert property (@(posedge clk) disable iff (rst) cell_decided |-> (undecided != 2'd0));
++  assert property (@(posedge clk) disable iff (rst) (cell_gnt & !cell_decided) |-> (undecided != 2'd3));
++
+   // cell data, one gated register per word
+   for (genvar c = 0; c < CELLS; c++) begin : g_cell
+     for (genvar w = 0; w < 8; w++) begin : g_word
+@@ -420,7 +425,7 @@
+     end
+   end
+ 
+-  assign cell_req = (count != 2'd0) && head_ready && !(cell_first && (gap != 3'd0));
++  assign cell_req = (count != 2'd0) && head_ready && !(cell_first && (undecided != 2'd0));
+ 
+   always_comb begin
+     head_ready = 1'b0;
+diff -ruN a/rtl/ibuf_port.sv b/rtl/ibuf_port.sv
+--- a/rtl/ibuf_port.sv
++++ b/rtl/ibuf_port.sv
+@@ -32,6 +32,7 @@
+   output logic         cell_cut,
+   input  logic         cell_gnt,
+   input  logic         frame_refused,
++  input  logic         cell_decided,
+   output logic         frame_lost
+ );
+ 
+@@ -156,6 +157,7 @@
+     .cell_cut      (cell_cut),
+     .cell_gnt      (cell_gnt),
+     .frame_refused (frame_refused),
++    .cell_decided  (cell_decided),
+     .frame_lost    (frame_lost)
+   );
+ 
 diff -ruN a/tb/dalkeith_ibuf_tb.sv b/tb/dalkeith_ibuf_tb.sv
 --- a/tb/dalkeith_ibuf_tb.sv
 +++ b/tb/dalkeith_ibuf_tb.sv
