@@ -515,7 +515,8 @@ Concurrent events
        cycle
    * - losses of one port counted in the same cycle (a refusal, a packer cut of an earlier frame, and a whole drop or
        a frame with no bytes)
-     - FRAME_DROPS counts each of them, up to three in one cycle
+     - FRAME_DROPS counts each of them, up to three in one cycle in release 1.1. From release 1.2 a refusal and a
+       packer cut of one port never fall in one cycle, so the step is at most two
    * - a drop counter at 0xFFFFFFFF and a new drop
      - the counter stays at 0xFFFFFFFF
    * - a W1C of a skew error bit and a new skew error of that port in the same cycle
