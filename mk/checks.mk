@@ -48,11 +48,12 @@ layout_session = CHECK_LEFS="$(check_lefs)" CHECK_LIBS="$(call check_libs,$(call
   timeout $(CHECK_SECONDS) $(CHECK_SESSION) scripts/$(1).tcl > $(6) 2>&1
 
 .PHONY: own-checks check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift check-cases \
-  check-loss-watch
+  check-loss-watch check-drop-saturation
 
-# the ECO's layout adds the check of its bench's packer-loss coincidences
+# an ECO's layout adds the check of its bench's packer-loss coincidences and the unit check of FRAME_DROPS
+# saturation
 own_checks = check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift handoff-check \
-  $(if $(filter $(ECO_NAME),$(CHECK_VARIANT)),check-loss-watch)
+  $(if $(filter $(ECO_NAME),$(CHECK_VARIANT)),check-loss-watch check-drop-saturation)
 
 # every check runs, and the first miss does not hide the others
 own-checks:
@@ -104,6 +105,10 @@ check-scan-shift:
 check-loss-watch: build/$(ECO_NAME)/src/rtl/files.f
 	SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f TB_DIR=$(CHECK_TB_DIR) scripts/loss_watch.sh $(CHECK_BUILD)/loss_watch
 
+# FRAME_DROPS at the top of its range, with two or three losses of one port in a cycle
+check-drop-saturation: build/$(ECO_NAME)/src/rtl/files.f
+	SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f scripts/drop_saturation.sh $(CHECK_BUILD)/drop_saturation
+
 # Each check must miss on its bad input in tests/cases (status 1), not merely fail to run (status 2).
 expect_miss = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$$?; \
   if [ $$status -eq 1 ]; then echo "case $(1): missed as expected"; \
@@ -126,5 +131,9 @@ check-cases: build/$(ECO_NAME)/src/rtl/files.f
 	sed -f tests/cases/lef_moved_pin.sed build/handoff/$(DESIGN_NAME).lef > $(CHECK_BUILD)/cases/lef_moved_pin.lef; \
 	$(call expect_miss,lef_moved_pin,python3 scripts/lef_compare.py build/handoff/$(DESIGN_NAME).lef $(CHECK_BUILD)/cases/lef_moved_pin.lef --report $(CHECK_BUILD)/cases/lef_moved_pin.rpt); \
 	$(call expect_miss,loss_watch_one_attempt,SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f TB_DIR=build/$(ECO_NAME)/src/tb scripts/loss_watch.sh $(CHECK_BUILD)/cases/loss_watch $$(cat tests/cases/loss_watch_one_attempt.args)); \
+	mkdir -p $(CHECK_BUILD)/cases/drop_saturation_wrap; \
+	sed -f tests/cases/drop_saturation_wrap.sed build/$(ECO_NAME)/src/rtl/ibuf_admit.sv > $(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv; \
+	sed 's#^.*/ibuf_admit.sv$$#$(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv#' build/$(ECO_NAME)/src/rtl/files.f > $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f; \
+	$(call expect_miss,drop_saturation_wrap,SIMULATE=$(SIMULATE) scripts/drop_saturation.sh $(CHECK_BUILD)/cases/drop_saturation $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f); \
 	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
 	exit $$failed
