@@ -5,7 +5,7 @@ dalkeith-ibuf design review
 The architecture was reviewed before design work by working concrete cases through it. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. DR-17 to DR-20 come from a
 second review of the revised design, and DR-21 to DR-24 from the review of the release 1.1 change, which worked
-directed cases on the packers and the cell buffer under a waiting write bus.
+directed cases on the packers and the cell buffer under a waiting write bus. DR-21 to DR-23 are fixed in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ directed cases on the packers and the cell buffer under a waiting write bus.
      - The hclk side drops its request on seeing a core reset and raises no new one until the acknowledge is low.
        The core acts only on a request that rises after its reset. The minimum core reset covers the clocks that
        must see it.
-     - reset_min (core reset at each cycle of a register read and write)
+     - resets, first phase (core reset at each cycle of a register read and write)
    * - DR-12
      - The latency table counted the commit at cycle 3 and the read data at cycle 6 but left 4 cycles of margin,
        where 2 remain.
@@ -151,31 +151,38 @@ directed cases on the packers and the cell buffer under a waiting write bus.
      - serious
      - The address, write data and write flag registers have no reset and load only when a new request may be
        raised, with the synchronized acknowledge low and the hclk side out of reset.
-     - reset_min (hresetn at each cycle of a register write)
+     - resets, first phase (hresetn at each cycle of a register write)
    * - DR-21
      - A refusal that arrives 5 or more cycles late, because the write bus waited for a free cell, lands after the
        next frame's first cell was granted. The packer kills that frame's other cells and drops its words. The frame
        is not counted, and its admitted first cell stays in an open chain that the next frame overwrites, so one cell
        and its counts are never freed.
      - serious
-     - None in release 1.1, which leaves the packers' refusal handling as released. The fix is to return the frame
-       identity with the refusal and match it in the packer, or to hold a first cell until the previous last cell of
-       its port has passed the loop stage. It needs its own ECO.
-     - not covered by the bench. Listed in *dalkeith-ibuf release notes*, release 1.1
+     - Release 1.2: admission signals every decision (cell_decided), and a packer holds a first cell until none of
+       its port's cells awaits a decision, so a refusal always meets the frame of the last grant (*dalkeith-ibuf
+       specification*, section Refusal protocol)
+     - late_refusal (lossy and lossless refusals behind a waiting write bus, and a frame refused while it still
+       arrives), with the leak check at the end of every run. On release 1.1 it fails: "DR-21: frames 54 and 55,
+       behind a refusal on port 0 that the waiting write bus delayed, were not both delivered whole", and the leak
+       check reads POOL_COUNT 1 and FREE_COUNT 0x3ff
    * - DR-22
      - A cell accepted on the write bus in the cycle in which its frame's refusal kills it in the packer: the grant
        of the next cycle removes the next frame's head cell, which is never written. That frame is lost uncounted.
      - serious
-     - None in release 1.1, as DR-21. The packer should ignore a grant whose cell it killed in the cycle before.
-     - not covered by the bench. Listed in the release notes
+     - Release 1.2: the packer ignores, for its registers, the grant that follows the kill of its head, and counts
+       it as a cell awaiting a decision. Admission refuses that cell as a later cell of the refused frame
+     - refusal_grant (the refused frame's last cell offered 2, 3 and 4 cycles apart against the refusal). On release
+       1.1 it fails: "DR-22: frame 54, behind a refused frame whose last cell took the write bus as the refusal came
+       (beats 2 cycles apart), was not delivered whole"
    * - DR-23
      - The packer's 2-bit frame identity advances on every start, so three frames that place no cell (dropped whole
        or without bytes) during a bus wait give the next frame the identity of the frame being refused, which the
        refusal then kills uncounted.
      - moderate
-     - None in release 1.1, as DR-21. The identity should advance only when a frame places its first cell, as the
-       specification says.
-     - not covered by the bench. Listed in the release notes
+     - Release 1.2: the identity advances only when a frame places its first cell. With at most one frame awaiting
+       decisions and three registers, four identities are in use at most
+     - identity_wrap (a refused frame and three frames without bytes during the wait). On release 1.1 it fails:
+       "DR-23: frame 58, after a refused frame and three frames without bytes on port 0, was not delivered whole"
    * - DR-24
      - The interface said that the frames received equal the frames delivered plus FRAME_DROPS, but a frame cut
        after some of its cells were admitted is both delivered, truncated with TUSER, and counted.
