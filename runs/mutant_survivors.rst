@@ -179,6 +179,30 @@ aside. The argument above holds for it unchanged, since the patch's cut flag is 
 flags and is read only at the head. Of the rest, draw 30 was proved equivalent and draw 5 (a clock gate's scan
 enable held at 0) set aside. None of the survivors touches the logic of the change.
 
+Release 1.2
+===========
+
+The mutant check on the twice-patched copy of release 1.2 (``signoff run signoff/dalkeith_ibuf_eco2.toml --only
+design,bench,coverage,mutants`` on a clean clone of commit 9d8861f) caught 26 of 30 mutants and 18 of 20 control
+mutants, the bars being 26 and 14. The patch moved lines, so the draw differs from release 1.1's. Its survivors are
+draws 0 (bank_pointer[0] of the write bus stuck at 0), 7 (a queue's capture term stuck at 1), 20 and 32 (the scan
+clock mux and a packer word's clock gate, the arguments of which are given above) and, among the control mutants,
+100 (the rest of a refused frame, above) and 106 (a Gray synchronizer's reset, the argument of draw 107 above).
+Draws 3 and 5 were set aside by the check's rule.
+
+Draw 0 changes which bank the write bus tries first after a write. Draw 7 is new in this draw and was not analysed:
+no run of the bench fails with it, and whether any input sequence shows it at the pins is open. Both lie in code
+that the patch does not touch.
+
+Draw 100 lies in the packer, next to the changed code but not in it. The bench of release 1.2 added a case for it,
+a long frame refused on its first cell while it still arrives with port 1 holding the write bus, so that the
+frame's remaining words, which the mutant keeps as cells, would fill the packer's registers and cost the frame
+behind it. On a copy with the mutation the case still passed, and why it does not reach the registers' limit was
+not found. It stays a survivor and a listed weakness of the bench.
+
+The check thus passes at its bar with no margin. A change of the draw, from any change of the RTL, can move it
+either way.
+
 Bench run time
 ==============
 
