@@ -7,7 +7,8 @@ the RTL of 99,195 synthesized cells and r7 on that of 99,377. Slack is in ps at 
 slow corner for setup and at the fast corner for hold. Up to the clock tree it is read on estimated wires, and on
 routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes, except r14 to r17, whose slack is the layout session's, and r19
 and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1.1 on r18's database; e1 and e2
-give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Overflow is the global router's last count of tracks over
+give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Runs e6 to e9 are the ECO of
+release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -276,6 +277,42 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 48,215 (69%)
      - *ECO runs e1 to e5*, 45 ps setup margin on the new paths; release 1.1, release run s4
+   * - e6
+     - ECO GDS
+     - +46.0
+     - 
+     - +2.3
+     - 
+     - 0
+     - 
+     - *ECO runs e6 to e9*, no bound on a leaf's new flops, eight on one leaf, clock pin slew 75.7 ps at SS
+   * - e7
+     - ECO GDS
+     - +48.9
+     - 
+     - +2.2
+     - 
+     - 0
+     - 
+     - *ECO runs e6 to e9*, one new flop a leaf, stubs up to 41 um, clock pin slew 77.9 ps at SS
+   * - e8
+     - ECO GDS
+     - +48.0
+     - 
+     - +2.4
+     - 
+     - 0
+     - 
+     - *ECO runs e6 to e9*, two new flops a leaf, stubs up to 28 um, clock pin slew 72.3 ps at SS
+   * - e9
+     - ECO GDS
+     - +57.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 48,286 (69%)
+     - *ECO runs e6 to e9*, each new flop beside the register whose leaf it joins, 65.9 ps; release 1.2, release run s5
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -376,6 +413,12 @@ latest register arrival, in ps; limits 60 and 380):
    * - e5
      - 51.8
      - 353.9
+     - 51.8
+     - 352.2
+     - 20.9 at most
+   * - e9
+     - 51.8
+     - 354.0
      - 51.8
      - 352.2
      - 20.9 at most
