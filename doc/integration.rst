@@ -385,8 +385,44 @@ routed database with the patch's cells added, so the chip sees the following.
      - FRAME_DROPS counts packer losses and frames with no bytes. A driver that reconciles the MAC's received
        frames with the delivered ones and FRAME_DROPS should clear FRAME_DROPS after a port aligns again
 
+Release 1.2
+===========
+
+Release 1.2 changes the packers' refusal handling only (*dalkeith-ibuf specification*, section Refusal protocol).
+Its layout is release 1.1's routed database with the second patch's cells added, so the chip sees the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.2 against release 1.1
+   * - outline, pins, pin layers, abstract
+     - unchanged. ``make handoff`` compares the abstract with release 1.0's (scripts/lef_compare.py): the same size
+       (328.86 by 219.24 um) and class, all 1,916 pins with their 2,034 shapes equal, and the same 13 obstruction
+       shapes
+   * - Liberty models, netlist, SPEF, DEF, GDS, database
+     - new, from layout e9, in build/handoff-eco2 with the same names, each corner's model written in a session of
+       its own, and held to flat timing of that layout by ``make handoff-check``
+   * - clock insertion and skew
+     - within 0.1 ps of release 1.1 at SS (core_clk skew 51.8 ps, latest arrival 354.0 ps), with 16 registers added
+       to core_clk leaves and 12 removed
+   * - scan
+     - 31,057 flops in the same 32 chains, 959 to 986 flops a chain, with the same 17 lockup latches. The tester's
+       patterns must be written again from the new netlist
+   * - power and drop
+     - 220.1 mW on the workload against 220.4 (the bench's workload changed with the release), and a static drop
+       of 2.12% on the worse rail, with the same bump map
+   * - registers and behaviour
+     - no register changes. FRAME_DROPS steps by two at most in a cycle, and no frame is lost uncounted when a
+       refusal reaches a packer late
+
 Sign-off status
 ===============
+
+Release 1.2 is layout e9, layout e5 with the cells of the second ECO. The release run s5 on commit 336fb82 passed in both modes at SS, TT and FF
+with nothing open, the frozen table and the ECO's targets included, and so did the project's own checks. It has
+99,626 synthesized cells, 31,057 scan flops and 126,967 placed cells. Its views are in
+build/handoff-eco2.
 
 Release 1.1 is layout e5, layout r18 with the cells of the ECO. The release run s4 on commit 4727db7 passed in
 both modes at SS, TT and FF with nothing open, the frozen table and the ECO's targets included, and so did the

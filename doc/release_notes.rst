@@ -2,6 +2,49 @@
 dalkeith-ibuf release notes
 ===========================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with the packers' refusal handling fixed, taken as a second ECO on the routed database of
+layout e5. A packer now holds a frame's first cell until admission has decided every earlier cell of its port, so
+a refusal always meets the frame that it refuses, a grant that follows the kill of its head cell frees no other
+register, and a frame that places no cell takes no identity (*dalkeith-ibuf specification*, section Refusal
+protocol). The change is eco/eco2.patch, which make applies after eco/eco1.patch to a copy under build/eco2, and
+the layout is e5 with the patch's cones taken in (layout e9, runs/eco2.rst). The release run s5
+(``signoff run signoff/dalkeith_ibuf_eco2.toml --release`` on a clean clone of commit 336fb82 beside the locked
+limits, after ``make eco2``) ended in ``SIGNOFF PASS dalkeith_ibuf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, and the project's own checks passed on the same layout
+(runs/signoff_s5.rst). Later commits change only records and documents.
+
+What differs from release 1.1
+-----------------------------
+
+* No frame is lost uncounted and no cell stays allocated when a refusal reaches a packer late (DR-21 to DR-23). Each
+  frame is delivered whole, delivered cut with TUSER, or counted once in FRAME_DROPS.
+* A first cell waits for the decision of its port's earlier cells. With the write bus free that is one cycle less
+  than release 1.1's fixed window, and line rate, lossless behaviour and the latency bound are unchanged. After a
+  wait on the write bus the first cell waits about four cycles longer than in release 1.1, until the cell that
+  waited is decided. The packer's registers hold the words that arrive meanwhile, so under a long shortage of free
+  cells a packer cut or whole drop can come slightly sooner.
+* FRAME_DROPS steps by two at most in one cycle, since a refusal and a packer cut of one port no longer meet.
+* 16 new registers (each packer's count of cells awaiting a decision and its killed-head flag, and admission's
+  decision of each port) and 12 removed (each packer's four-cycle window). 1,472 cells were added
+  and 685 removed against e5, no start cell moved or changed its size, and 3,605 nets were routed again. The new
+  flops joined existing clock leaves, two at most on a leaf, and the scan chains hold 31,057 flops (959 to 986 a
+  chain).
+* The outline, the pins and the abstract's pin shapes are those of releases 1.0 and 1.1. The Liberty models,
+  netlist, SPEF, DEF and GDS are new, built with ``make handoff`` into build/handoff-eco2.
+
+Known limitations of release 1.2
+--------------------------------
+
+Those of release 1.1 below hold, except the refusal faults, which release 1.2 fixes. In addition:
+
+* FRAME_DROPS saturation is not reached by the full-chip bench, whose time budget is far short of 2^32 losses. It
+  is checked at unit level by ``make check-drop-saturation``.
+* The bench's clear sweeps are still timed to the present RTL latencies.
+* Mutant draw 100 (a refused frame's remaining words taken as cells, which admission then refuses) survives. A
+  directed case with a waiting write bus did not catch it (runs/mutant_survivors.rst).
+
 Release 1.1
 ===========
 
