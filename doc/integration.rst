@@ -370,8 +370,8 @@ routed database with the patch's cells added, so the chip sees the following.
      - unchanged. ``make handoff`` compares the two abstracts (scripts/lef_compare.py): the same size (328.86 by
        219.24 um) and class, all 1,916 pins with their 2,034 shapes equal, and the same 13 obstruction shapes
    * - Liberty models, netlist, SPEF, DEF, GDS, database
-     - new, from the ECO layout, in build/handoff-eco1 with the same names, and held to flat timing of that layout
-       by ``make handoff-check`` as release 1.0's are
+     - new, from the ECO layout, in build/handoff-eco1 (``make handoff HANDOFF_ECO=eco1``) with the same names, and
+       held to flat timing of that layout by ``make handoff-check`` as release 1.0's are
    * - clock insertion and skew
      - within 0.2 ps of the table above at SS, with 24 more registers on core_clk
    * - scan

@@ -68,7 +68,8 @@ What differs from release 1.0
   again. The clock tree took the new flops on existing leaves, and the scan chains hold 31,053 flops (959 to 982 a
   chain).
 * The outline, the pins and the abstract's pin shapes are those of release 1.0. The Liberty models, netlist,
-  SPEF, DEF and GDS are new, built with ``make handoff`` into build/handoff-eco1.
+  SPEF, DEF and GDS are new, built with ``make handoff HANDOFF_ECO=eco1`` into build/handoff-eco1 (plain ``make
+  handoff`` builds release 1.2's since that release).
 
 Known limitations of release 1.1
 --------------------------------
