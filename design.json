@@ -154,16 +154,16 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=reset_min",
       "+test=align",
       "+test=errors",
       "+test=admission",
       "+test=race",
       "+test=regs",
-      "+test=backpressure",
       "+test=latency",
       "+test=lanes",
-      "+test=marker_gap"
+      "+test=late_refusal",
+      "+test=refusal_grant",
+      "+test=identity_wrap"
     ]
   },
   "spec": "doc/specification.rst",

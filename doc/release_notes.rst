@@ -25,7 +25,9 @@ What differs from release 1.1
   wait on the write bus the first cell waits about four cycles longer than in release 1.1, until the cell that
   waited is decided. The packer's registers hold the words that arrive meanwhile, so under a long shortage of free
   cells a packer cut or whole drop can come slightly sooner.
-* FRAME_DROPS steps by two at most in one cycle, since a refusal and a packer cut of one port no longer meet.
+* FRAME_DROPS steps by two at most in one cycle. A next frame's first cell is committed at the earliest four
+  cycles after the decision of a cut cell, so its refusal never falls in the cycle of that cut. A refusal and a cut
+  of one frame can still fall in one cycle, and the cut is then undone.
 * 16 new registers (each packer's count of cells awaiting a decision and its killed-head flag, and admission's
   decision of each port) and 12 removed (each packer's four-cycle window). 1,472 cells were added
   and 685 removed against e5, no start cell moved or changed its size, and 3,605 nets were routed again. The new

@@ -12,7 +12,7 @@ CHECK_CHAIN_LIST ?= $(check_reports)/3_scan_chains.txt
 CHECK_FUNC_SDC ?= constraints/func.sdc
 CHECK_SHIFT_SDC ?= constraints/shift.sdc
 CHECK_RTL_LIST ?= rtl/files.f
-CHECK_TB_DIR ?= build/$(ECO_NAME)/src/tb
+CHECK_TB_DIR ?= tb
 
 # targets that the sign-off command does not measure
 CLOCK_SKEW_LIMIT_PS := 60
@@ -50,10 +50,8 @@ layout_session = CHECK_LEFS="$(check_lefs)" CHECK_LIBS="$(call check_libs,$(call
 .PHONY: own-checks check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift check-cases \
   check-loss-watch check-drop-saturation
 
-# an ECO's layout adds the check of its bench's packer-loss coincidences and the unit check of FRAME_DROPS
-# saturation
 own_checks = check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift handoff-check \
-  $(if $(filter $(ECO_NAME),$(CHECK_VARIANT)),check-loss-watch check-drop-saturation)
+  check-loss-watch check-drop-saturation
 
 # every check runs, and the first miss does not hide the others
 own-checks:
@@ -100,14 +98,14 @@ check-xcheck:
 check-scan-shift:
 	SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/scan $(CHECK_CHAIN_LIST)
 
-# the admission run of the patched bench with a monitor bound into the design: every port must meet both
-# coincidences that the run sweeps for
-check-loss-watch: build/$(ECO_NAME)/src/rtl/files.f
-	SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f TB_DIR=$(CHECK_TB_DIR) scripts/loss_watch.sh $(CHECK_BUILD)/loss_watch
+# the admission run of the bench with a monitor bound into the design: every port must meet both coincidences
+# that the run sweeps for
+check-loss-watch:
+	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) TB_DIR=$(CHECK_TB_DIR) scripts/loss_watch.sh $(CHECK_BUILD)/loss_watch
 
 # FRAME_DROPS at the top of its range, with two or three losses of one port in a cycle
-check-drop-saturation: build/$(ECO_NAME)/src/rtl/files.f
-	SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f scripts/drop_saturation.sh $(CHECK_BUILD)/drop_saturation
+check-drop-saturation:
+	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) scripts/drop_saturation.sh $(CHECK_BUILD)/drop_saturation
 
 # Each check must miss on its bad input in tests/cases (status 1), not merely fail to run (status 2).
 expect_miss = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$$?; \
@@ -119,7 +117,7 @@ expect_refusal = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$
   if [ $$status -eq 2 ]; then echo "case $(1): refused as expected"; \
   else echo "case $(1): status $$status, not the expected refusal"; tail -n 5 $(CHECK_BUILD)/cases/$(1).log; failed=1; fi
 
-check-cases: build/$(ECO_NAME)/src/rtl/files.f
+check-cases:
 	@mkdir -p $(CHECK_BUILD)/cases
 	@failed=0; \
 	$(call expect_miss,clock_late_source,$(call layout_session,clock_tree,func,slow,tests/cases/clock_late_source.sdc,$(CHECK_BUILD)/cases/clock_late_source.rpt,$(CHECK_BUILD)/cases/clock_late_source.session.log)); \
@@ -129,11 +127,11 @@ check-cases: build/$(ECO_NAME)/src/rtl/files.f
 	$(call expect_miss,latency_tready_low,SIMULATE=$(SIMULATE) scripts/latency.sh $(CHECK_BUILD)/cases/latency $$(cat tests/cases/latency_tready_low.args)); \
 	$(call expect_miss,xcheck_no_core_reset,SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_BUILD)/cases/xcheck $$(cat tests/cases/xcheck_no_core_reset.args)); \
 	sed -f tests/cases/lef_moved_pin.sed build/handoff/$(DESIGN_NAME).lef > $(CHECK_BUILD)/cases/lef_moved_pin.lef; \
-	$(call expect_miss,lef_moved_pin,python3 scripts/lef_compare.py build/handoff/$(DESIGN_NAME).lef $(CHECK_BUILD)/cases/lef_moved_pin.lef --report $(CHECK_BUILD)/cases/lef_moved_pin.rpt); \
-	$(call expect_miss,loss_watch_one_attempt,SIMULATE=$(SIMULATE) RTL_LIST=build/$(ECO_NAME)/src/rtl/files.f TB_DIR=build/$(ECO_NAME)/src/tb scripts/loss_watch.sh $(CHECK_BUILD)/cases/loss_watch $$(cat tests/cases/loss_watch_one_attempt.args)); \
+	$(call expect_miss,lef_moved_pin,python3 scripts/lef_compare.py tests/cases/release10_abstract.pins $(CHECK_BUILD)/cases/lef_moved_pin.lef --report $(CHECK_BUILD)/cases/lef_moved_pin.rpt); \
+	$(call expect_miss,loss_watch_one_attempt,SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) TB_DIR=$(CHECK_TB_DIR) scripts/loss_watch.sh $(CHECK_BUILD)/cases/loss_watch $$(cat tests/cases/loss_watch_one_attempt.args)); \
 	mkdir -p $(CHECK_BUILD)/cases/drop_saturation_wrap; \
-	sed -f tests/cases/drop_saturation_wrap.sed build/$(ECO_NAME)/src/rtl/ibuf_admit.sv > $(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv; \
-	sed 's#^.*/ibuf_admit.sv$$#$(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv#' build/$(ECO_NAME)/src/rtl/files.f > $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f; \
+	sed -f tests/cases/drop_saturation_wrap.sed rtl/ibuf_admit.sv > $(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv; \
+	sed 's#^.*/ibuf_admit.sv$$#$(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv#' $(CHECK_RTL_LIST) > $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f; \
 	$(call expect_miss,drop_saturation_wrap,SIMULATE=$(SIMULATE) scripts/drop_saturation.sh $(CHECK_BUILD)/cases/drop_saturation $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f); \
 	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
 	exit $$failed

@@ -1,21 +1,15 @@
-# Releases 1.1 and 1.2 are functional patches, each taken into the routed database of the release before it. A
-# release's patches apply in order to a copy of rtl/, tb/ and models/ under build/, which is synthesized with the
-# release settings, and its stage edits the earlier release's final database, which stays as make builds it.
-# ECO_NAME chooses the release that these rules build (eco1 for release 1.1, eco2 for release 1.2).
-ECO_NAME ?= eco1
-eco_start_eco1 := base
-eco_start_eco2 := eco1
-eco_patches_eco1 := eco/eco1.patch
-eco_patches_eco2 := eco/eco1.patch eco/eco2.patch
-eco_title_eco1 := release 1.1, layout e5: the cells of the ECO on release 1.0's placement
-eco_title_eco2 := release 1.2, layout e9: the cells of the second ECO on release 1.1's placement
-# new flops that one clock leaf may take in the stage, 0 for no bound as in release 1.1
-eco_leaf_flops_eco1 := 0
-eco_leaf_flops_eco2 := 2
-ECO_START := $(eco_start_$(ECO_NAME))
-ECO_LEAF_FLOPS := $(eco_leaf_flops_$(ECO_NAME))
-ECO_PATCHES := $(eco_patches_$(ECO_NAME))
-$(if $(ECO_START),,$(error ECO_NAME $(ECO_NAME) is not a release of this project))
+# A functional fix after release goes in as a metal-level ECO on the routed database of the release: its patches
+# apply in order to a copy of rtl/, tb/ and models/ under build/, the copy is synthesized with the release settings,
+# and the stage edits the release's final database, which stays as make builds it. ECO_PATCHES names the patches
+# (none by default, so the targets stop), ECO_START_RESULTS the folder of the start database (by default this
+# flow's own layout) and ECO_START_NETLIST its synthesized netlist.
+ECO_NAME ?= eco
+ECO_PATCHES ?=
+ECO_START_RESULTS ?= $(results)
+ECO_START_NETLIST ?= $(netlist)
+ECO_START_STAMP ?= $(stamps)/finish.sum
+# new flops that one clock leaf may take in the stage, 0 for no bound
+ECO_LEAF_FLOPS ?= 2
 
 eco_root := build/$(ECO_NAME)
 eco_src := $(eco_root)/src
@@ -23,12 +17,12 @@ eco_stamps := $(FLOW_BUILD)/stamps/$(ECO_NAME)
 eco_netlist := $(FLOW_BUILD)/synth/$(ECO_NAME)/$(DESIGN_NAME).v
 eco_results := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_NAME)
 eco_reports := $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_NAME)
-start_results := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_START)
-start_netlist := $(FLOW_BUILD)/synth/$(ECO_START)/$(DESIGN_NAME).v
+start_results := $(ECO_START_RESULTS)
+start_netlist := $(ECO_START_NETLIST)
 eco_sources := $(shell find rtl tb models -type f | sort)
 
-# setup margin in ps of the repair of the new paths, near the worst slack of releases 1.0 and 1.1 (57 ps at SS)
-ECO_SETUP_MARGIN := 45
+# setup margin in ps of the repair of the new paths
+ECO_SETUP_MARGIN ?= 45
 
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(IBUF_ROOT)/flow/config.mk \
@@ -41,6 +35,7 @@ ifneq ($(VARIANT),$(ECO_NAME))
 
 # patched copy, with its own file list and a design description for the sign-off configuration
 $(eco_stamps)/source.sum: FORCE
+	$(if $(ECO_PATCHES),,$(error give the ECO's patches in ECO_PATCHES))
 	$(call content_stamp,$@,$(ECO_PATCHES) $(eco_sources) rtl/files.f design.json eco/design_json.py,)
 
 $(eco_src)/rtl/files.f: $(eco_stamps)/source.sum
@@ -62,15 +57,8 @@ $(eco_netlist): $(eco_src)/rtl/files.f FORCE
 .PHONY: eco-synth
 eco-synth: $(eco_netlist)
 
-# the earlier release's layout, built by its own rules
-ifeq ($(ECO_START),base)
-start_stamp := $(FLOW_BUILD)/stamps/base/finish.sum
-else
-start_stamp := $(FLOW_BUILD)/stamps/$(ECO_START)/stage.sum
-start_command = $(MAKE) --no-print-directory eco-finish ECO_NAME=$(ECO_START)
-$(start_results)/6_final.def: FORCE
-	@$(start_command)
-endif
+# the start layout, which this flow's rules build when it is their own
+start_stamp := $(ECO_START_STAMP)
 
 # cones of the new and changed registers, as edits of the earlier release's database
 $(eco_stamps)/cones.sum: $(eco_netlist) $(start_results)/6_final.def FORCE
@@ -128,11 +116,12 @@ eco-except: $(eco_results)/5_route.odb
 
 
 # placement of the ECO's layout by unit, with the cells that the ECO added drawn on top
+ECO_TITLE ?= $(ECO_NAME): the cells of the ECO on the start layout's placement
 .PHONY: eco-picture
 eco-picture: $(eco_results)/6_final.def
 	@mkdir -p $(eco_root)
 	$(PICTURE_PYTHON) flow/placement_picture.py --def $< --start $(start_results)/6_final.def --lef "$(check_lefs)" \
-	  --width 800 --title "$(eco_title_$(ECO_NAME))" --output $(eco_root)/eco_cells.png
+	  --width 800 --title "$(ECO_TITLE)" --output $(eco_root)/eco_cells.png
 
 .PHONY: eco-route eco-finish eco-gds eco
 eco-route: $(eco_results)/5_route.odb
@@ -140,17 +129,4 @@ eco-finish: $(eco_results)/6_final.def
 eco-gds: $(eco_results)/6_final.gds
 eco: eco-gds
 
-endif
-
-# Release 1.2's targets from a make of release 1.1's: make eco2, make eco2-route, make test-eco2 and the like. CI
-# takes release 1.2, the newest, through its function checks and the equivalence of its routed netlist.
-ifeq ($(ECO_NAME),eco1)
-eco2_targets := eco2 eco2-source eco2-synth eco2-route eco2-finish eco2-gds eco2-equivalence test-eco2 eco2-except eco2-picture
-eco2_command = $(MAKE) --no-print-directory $(subst eco2,eco,$@) ECO_NAME=eco2
-.PHONY: $(eco2_targets)
-$(eco2_targets):
-	@$(eco2_command)
-
-CI_FUNCTION_TARGETS := test-eco2
-CI_TARGETS += eco2-equivalence
 endif

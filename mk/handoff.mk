@@ -117,24 +117,11 @@ handoff-check-case: $(handoff)/$(DESIGN_NAME).lef $(handoff_work)/func_slow_view
 	if [ $$status -eq 1 ]; then echo "case handoff_underated_model: missed as expected"; \
 	else echo "case handoff_underated_model: status $$status, not the expected miss"; exit 1; fi
 
-# The views of a release taken by ECO come from its layout into a folder of their own, and its abstract must give
-# the chip the same outline and pins as release 1.0. make handoff builds those of the newest release, and
-# HANDOFF_ECO=eco1 those of release 1.1.
-ifeq ($(HANDOFF_DIR),build/handoff)
-HANDOFF_ECO ?= eco2
-eco_handoff := build/handoff-$(HANDOFF_ECO)
-handoff_eco_results := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(HANDOFF_ECO)
-handoff_eco_layout_command = $(MAKE) --no-print-directory eco-gds ECO_NAME=$(HANDOFF_ECO)
-handoff_eco_command = $(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(handoff_eco_results) HANDOFF_DIR=$(eco_handoff)
+# The chip takes every release as a drop-in, so the abstract must give the outline and pins of release 1.0,
+# held as a pin list that scripts/lef_compare.py wrote from that release's abstract.
+HANDOFF_PINS ?= tests/cases/release10_abstract.pins
 
-.PHONY: handoff-eco handoff-lef-compare
-handoff: handoff-eco
-handoff-eco:
-	@$(handoff_eco_layout_command)
-	@$(handoff_eco_command)
-	@$(MAKE) --no-print-directory handoff-lef-compare
-
+.PHONY: handoff-lef-compare
+handoff: handoff-lef-compare
 handoff-lef-compare: $(handoff)/$(DESIGN_NAME).lef
-	python3 scripts/lef_compare.py $(handoff)/$(DESIGN_NAME).lef $(eco_handoff)/$(DESIGN_NAME).lef \
-	  --report $(eco_handoff)/lef_compare.txt
-endif
+	python3 scripts/lef_compare.py $(HANDOFF_PINS) $(handoff)/$(DESIGN_NAME).lef --report $(handoff)/lef_compare.txt

@@ -171,6 +171,9 @@ module dalkeith_ibuf
   logic [NUM_PORTS*3-1:0] cell_class;
   logic [NUM_PORTS-1:0] cell_gnt;
   logic [NUM_PORTS-1:0] frame_refused;
+  logic [NUM_PORTS-1:0] cell_decided;
+  logic [NUM_PORTS-1:0] cell_cut;
+  logic [NUM_PORTS-1:0] frame_lost;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     ibuf_port #(
@@ -198,8 +201,11 @@ module dalkeith_ibuf
       .cell_last       (cell_last[p]),
       .cell_error      (cell_error[p]),
       .cell_class      (cell_class[3*p +: 3]),
+      .cell_cut        (cell_cut[p]),
       .cell_gnt        (cell_gnt[p]),
-      .frame_refused   (frame_refused[p])
+      .frame_refused   (frame_refused[p]),
+      .cell_decided    (cell_decided[p]),
+      .frame_lost      (frame_lost[p])
     );
   end
 
@@ -217,8 +223,11 @@ module dalkeith_ibuf
     .cell_last           (cell_last),
     .cell_error          (cell_error),
     .cell_class          (cell_class),
+    .cell_cut            (cell_cut),
     .cell_gnt            (cell_gnt),
     .frame_refused       (frame_refused),
+    .cell_decided        (cell_decided),
+    .frame_lost          (frame_lost),
     .pool_limit          (pool_limit),
     .port_quota          (port_quota),
     .lossless_mask       (lossless_mask),

@@ -13,6 +13,7 @@ module ibuf_admit
   input  logic                    enqueue_first,
   input  logic                    enqueue_last,
   input  logic                    enqueue_error,
+  input  logic                    enqueue_cut,
   input  logic [9:0]              enqueue_cell,
   input  logic [6:0]              enqueue_bytes,
 
@@ -49,6 +50,8 @@ module ibuf_admit
   output logic                    event_stale,
 
   output logic [NUM_PORTS-1:0]    frame_refused,
+  output logic [NUM_PORTS-1:0]    cell_decided,
+  input  logic [NUM_PORTS-1:0]    frame_lost,
   output logic [31:0]             xoff_state,
 
   input  logic                    stat_read,
@@ -100,6 +103,7 @@ module ibuf_admit
   logic        read_first;
   logic        read_last;
   logic        read_error;
+  logic        read_cut;
   logic        read_pooled;
   logic [9:0]  read_next;
   logic        read_end;
@@ -136,6 +140,7 @@ module ibuf_admit
     read_first <= enqueue_first;
     read_last <= enqueue_last;
     read_error <= enqueue_error;
+    read_cut <= enqueue_cut;
     read_pooled <= dequeue_pooled;
     read_next <= dequeue_next;
     read_end <= dequeue_end;
@@ -257,16 +262,19 @@ module ibuf_admit
   // commit stage
   logic [31:0]          drop_class;
   logic [NUM_PORTS-1:0] drop_port;
+  logic [NUM_PORTS-1:0] decided_port;
   logic [11:0] event_class_count;
   logic [10:0] event_xoff;
   logic [10:0] event_xon;
   logic        event_lossless;
+  logic        event_cut;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       event_valid <= 1'b0;
       drop_class <= '0;
       drop_port <= '0;
+      decided_port <= '0;
     end else begin
       event_valid <= read_valid;
       for (int q = 0; q < 32; q++) begin
@@ -274,6 +282,7 @@ module ibuf_admit
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
         drop_port[p] <= drop & (read_port == 2'(p));
+        decided_port[p] <= read_valid & ~read_dequeue & (read_port == 2'(p));
       end
     end
   end
@@ -288,6 +297,7 @@ module ibuf_admit
     event_first <= read_first;
     event_last <= read_last;
     event_error <= read_error;
+    event_cut <= read_cut;
     event_pooled <= pooled;
     event_next <= read_next;
     event_end <= read_end;
@@ -299,6 +309,7 @@ module ibuf_admit
   end
 
   assign frame_refused = drop_port;
+  assign cell_decided = decided_port;
 
   // pause state
   always_ff @(posedge core_clk) begin
@@ -319,7 +330,7 @@ module ibuf_admit
     end
   end
 
-  // drop counters: a clear and a count in one cycle leave 1
+  // drop counters: a clear and a count in one cycle leave the count
   logic [31:0]          clear_class;
   logic [NUM_PORTS-1:0] clear_port;
   logic [31:0]          class_drops [32];
@@ -363,20 +374,36 @@ module ibuf_admit
     end
   end
 
+  // A frame that the packer cut reaches the pipeline as an admitted cell with its cut flag, and one that admission
+  // refuses is counted as a refusal instead, so each frame counts once. The cut is counted a cycle after the
+  // commit, because the event registers sit far from the counters, so it can meet a refusal of the next event and
+  // a whole frame lost in the packer in one cycle.
+  logic [NUM_PORTS-1:0] cut_port;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cut_port <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        cut_port[p] <= event_valid & ~event_dequeue & event_admit & event_cut & (event_port == 2'(p));
+      end
+    end
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_frame_drops
     logic        clear_here;
-    logic        count_here;
-    logic [31:0] base;
+    logic [1:0]  step;
+    logic [32:0] sum;
 
     assign clear_here = clear_port[p];
-    assign count_here = drop_port[p];
-    assign base = (frame_drops[p] == 32'hFFFF_FFFF) ? frame_drops[p] : frame_drops[p] + 32'd1;
+    assign step = 2'(drop_port[p]) + 2'(cut_port[p]) + 2'(frame_lost[p]);
+    assign sum = {1'b0, frame_drops[p]} + {31'd0, step};
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         frame_drops[p] <= '0;
-      end else if (count_here) begin
-        frame_drops[p] <= clear_here ? 32'd1 : base;
+      end else if (step != 2'd0) begin
+        frame_drops[p] <= clear_here ? 32'(step) : (sum[32] ? 32'hFFFF_FFFF : sum[31:0]);
       end else if (clear_here) begin
         frame_drops[p] <= '0;
       end

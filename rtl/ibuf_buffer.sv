@@ -15,8 +15,11 @@ module ibuf_buffer
   input  logic [NUM_PORTS-1:0]       cell_last,
   input  logic [NUM_PORTS-1:0]       cell_error,
   input  logic [NUM_PORTS*3-1:0]     cell_class,
+  input  logic [NUM_PORTS-1:0]       cell_cut,
   output logic [NUM_PORTS-1:0]       cell_gnt,
   output logic [NUM_PORTS-1:0]       frame_refused,
+  output logic [NUM_PORTS-1:0]       cell_decided,
+  input  logic [NUM_PORTS-1:0]       frame_lost,
 
   // configuration
   input  logic [10:0]                pool_limit,
@@ -65,6 +68,7 @@ module ibuf_buffer
   logic                     enqueue_first;
   logic                     enqueue_last;
   logic                     enqueue_error;
+  logic                     enqueue_cut;
   logic [9:0]               enqueue_cell;
   logic [6:0]               enqueue_bytes;
 
@@ -79,6 +83,7 @@ module ibuf_buffer
     .cell_last     (cell_last),
     .cell_error    (cell_error),
     .cell_class    (cell_class),
+    .cell_cut      (cell_cut),
     .cell_gnt      (cell_gnt),
     .stall         (stall),
     .read_valid    (read_valid),
@@ -94,6 +99,7 @@ module ibuf_buffer
     .enqueue_first (enqueue_first),
     .enqueue_last  (enqueue_last),
     .enqueue_error (enqueue_error),
+    .enqueue_cut   (enqueue_cut),
     .enqueue_cell  (enqueue_cell),
     .enqueue_bytes (enqueue_bytes)
   );
@@ -135,6 +141,7 @@ module ibuf_buffer
     .enqueue_first  (enqueue_first),
     .enqueue_last   (enqueue_last),
     .enqueue_error  (enqueue_error),
+    .enqueue_cut    (enqueue_cut),
     .enqueue_cell   (enqueue_cell),
     .enqueue_bytes  (enqueue_bytes),
     .dequeue_valid  (dequeue_valid),
@@ -167,6 +174,8 @@ module ibuf_buffer
     .event_end      (event_end),
     .event_stale    (event_stale),
     .frame_refused  (frame_refused),
+    .cell_decided   (cell_decided),
+    .frame_lost     (frame_lost),
     .xoff_state     (xoff_state),
     .stat_read      (stat_read),
     .stat_clear     (stat_clear),

@@ -12,6 +12,7 @@ module ibuf_cell_write
   input  logic [NUM_PORTS-1:0]     cell_last,
   input  logic [NUM_PORTS-1:0]     cell_error,
   input  logic [NUM_PORTS*3-1:0]   cell_class,
+  input  logic [NUM_PORTS-1:0]     cell_cut,
   output logic [NUM_PORTS-1:0]     cell_gnt,
 
   input  logic                     stall,
@@ -31,6 +32,7 @@ module ibuf_cell_write
   output logic                     enqueue_first,
   output logic                     enqueue_last,
   output logic                     enqueue_error,
+  output logic                     enqueue_cut,
   output logic [9:0]               enqueue_cell,
   output logic [6:0]               enqueue_bytes
 );
@@ -43,6 +45,7 @@ module ibuf_cell_write
   logic                 bus_first;
   logic                 bus_last;
   logic                 bus_error;
+  logic                 bus_cut;
   logic [6:0]           bus_bytes;
   logic [NUM_BANKS-1:0] bank_free;
   logic [NUM_BANKS-1:0] bank_pick;
@@ -133,6 +136,7 @@ module ibuf_cell_write
       bus_first <= cell_first[port_choice];
       bus_last <= cell_last[port_choice];
       bus_error <= cell_error[port_choice];
+      bus_cut <= cell_cut[port_choice];
       bus_bytes <= cell_bytes[7*port_choice +: 7];
     end
   end
@@ -164,6 +168,7 @@ module ibuf_cell_write
       enqueue_first <= bus_first;
       enqueue_last <= bus_last;
       enqueue_error <= bus_error;
+      enqueue_cut <= bus_cut;
       enqueue_bytes <= bus_bytes;
       enqueue_cell <= {bank_choice, cache_index[8*bank_choice +: 8]};
     end

@@ -20,16 +20,16 @@ module ibuf_packer (
   output logic         cell_last,
   output logic         cell_error,
   output logic [2:0]   cell_class,
+  output logic         cell_cut,
   input  logic         cell_gnt,
-  input  logic         frame_refused
+  input  logic         frame_refused,
+  input  logic         cell_decided,
+  output logic         frame_lost
 );
 
   // a requested cell can wait 16 words for its write, about 36 core cycles at line rate, before a word
   // finds all three registers taken
   localparam int CELLS = 3;
-
-  // a refusal must arrive within this many cycles of the grant it answers
-  localparam logic [2:0] REFUSE_WINDOW = 3'd4;
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] FILL = 3'd1;
@@ -71,6 +71,7 @@ module ibuf_packer (
   logic        entry_first [CELLS];
   logic        entry_last [CELLS];
   logic        entry_error [CELLS];
+  logic        entry_cut [CELLS];
   logic [2:0]  entry_class [CELLS];
   logic [1:0]  entry_frame [CELLS];
   logic [CELLS*512-1:0] stored;
@@ -80,7 +81,7 @@ module ibuf_packer (
   logic [1:0]  tail;
   logic [1:0]  frame_id;
   logic [1:0]  granted_frame;
-  logic [2:0]  gap;
+  logic [1:0]  undecided;
   logic        dropping;
   logic        frame_has_cell;
   logic        has_fill;
@@ -107,6 +108,7 @@ module ibuf_packer (
   logic [CELLS-1:0] kill;
   logic [1:0] kill_count;
   logic        refuse_open;
+  logic        head_killed;
   logic        grant;
   logic [1:0]  removed;
 
@@ -131,7 +133,8 @@ module ibuf_packer (
   end
 
   assign refuse_open = frame_refused && (frame_id == granted_frame) && (has_fill || has_held || (frame_has_cell && !dropping));
-  assign grant = cell_req & cell_gnt;
+  // a grant that follows the kill of its head belongs to the killed cell, which admission refuses in turn
+  assign grant = cell_req & cell_gnt & !head_killed;
   assign removed = kill_position[0] ? kill_count : {1'b0, grant};
   assign tail = ring(head, count);
 
@@ -153,9 +156,13 @@ module ibuf_packer (
   logic        release_held;
   logic        suppress;
   logic        giant_spill;
+  logic        cut_loss;
+  logic        whole_loss;
 
   assign new_frame = word_q & sof_q;
-  assign word_frame = new_frame ? frame_id + 2'd1 : frame_id;
+  // the identity advances when a frame places its first cell. the frame awaiting decisions and the frames in the
+  // three registers are then at most four, which two bits tell apart
+  assign word_frame = (new_frame || !frame_has_cell) ? frame_id + 2'd1 : frame_id;
   assign take = word_q && (new_frame || !dropping);
   assign zero_bytes = (nbytes_q == 4'd0);
   assign need_entry = !has_fill || new_frame;
@@ -171,6 +178,11 @@ module ibuf_packer (
   assign close_full = write_word && (target_word == 3'd7);
   assign cut_held = (take && !zero_bytes && need_entry && no_room && has_held && !new_frame) || giant_spill;
   assign release_held = write_word && need_entry && has_held && !new_frame;
+
+  // losses of the packer itself. a giant ends on its held cell by its length, not for want of room, and a frame
+  // with no bytes is dropped whole whatever the room
+  assign cut_loss = take && !zero_bytes && need_entry && no_room && has_held && !new_frame && !giant;
+  assign whole_loss = take && new_frame && (zero_bytes ? eof_q : no_room);
 
   // a word of a frame refused in this cycle is placed as usual and then undone, which keeps the refusal
   // out of the placement logic and its timing
@@ -189,7 +201,6 @@ module ibuf_packer (
       held_index <= 2'd0;
     end else begin
       if (new_frame) begin
-        frame_id <= word_frame;
         frame_has_cell <= 1'b0;
         dropping <= 1'b0;
       end
@@ -198,6 +209,7 @@ module ibuf_packer (
       end
       if (take) begin
         if (write_word) begin
+          frame_id <= word_frame;
           frame_has_cell <= 1'b1;
           if (close_giant) begin
             has_fill <= 1'b0;
@@ -291,6 +303,7 @@ module ibuf_packer (
         entry_first[c] <= 1'b0;
         entry_last[c] <= 1'b0;
         entry_error[c] <= 1'b0;
+        entry_cut[c] <= 1'b0;
         entry_class[c] <= 3'd0;
         entry_frame[c] <= 2'd0;
       end
@@ -314,6 +327,7 @@ module ibuf_packer (
               entry_state[c] <= READY;
               entry_last[c] <= 1'b1;
               entry_error[c] <= 1'b1;
+              entry_cut[c] <= cut_loss;
             end
             if (write_word && (target == 2'(c))) begin
               entry_class[c] <= frame_class;
@@ -323,6 +337,7 @@ module ibuf_packer (
                 entry_first[c] <= !frame_has_cell || new_frame;
                 entry_last[c] <= 1'b0;
                 entry_error[c] <= 1'b0;
+                entry_cut[c] <= 1'b0;
                 entry_frame[c] <= word_frame;
               end else begin
                 entry_bytes[c] <= entry_bytes[c] + {3'd0, nbytes_q};
@@ -347,26 +362,38 @@ module ibuf_packer (
     end
   end
 
+  // whole-frame loss, registered for the run to the drop counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_lost <= 1'b0;
+    end else begin
+      frame_lost <= whole_loss;
+    end
+  end
+
   // ring and request pacing
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= 2'd0;
       count <= 2'd0;
       granted_frame <= 2'd0;
-      gap <= 3'd0;
+      undecided <= 2'd0;
+      head_killed <= 1'b0;
     end else begin
       head <= ring(head, removed);
       count <= count - removed + 2'(write_word && need_entry && !suppress);
       if (grant) begin
         granted_frame <= head_frame;
       end
-      if (grant && cell_last) begin
-        gap <= REFUSE_WINDOW;
-      end else if (gap != 3'd0) begin
-        gap <= gap - 3'd1;
-      end
+      undecided <= undecided + 2'(cell_gnt) - 2'(cell_decided);
+      head_killed <= kill_position[0];
     end
   end
+
+  // one frame at most has cells between grant and decision, so a refusal always names the last granted frame
+  assert property (@(posedge clk) disable iff (rst) frame_refused |-> (undecided != 2'd0));
+  assert property (@(posedge clk) disable iff (rst) cell_decided |-> (undecided != 2'd0));
+  assert property (@(posedge clk) disable iff (rst) (cell_gnt & !cell_decided) |-> (undecided != 2'd3));
 
   // cell data, one gated register per word
   for (genvar c = 0; c < CELLS; c++) begin : g_cell
@@ -398,7 +425,7 @@ module ibuf_packer (
     end
   end
 
-  assign cell_req = (count != 2'd0) && head_ready && !(cell_first && (gap != 3'd0));
+  assign cell_req = (count != 2'd0) && head_ready && !(cell_first && (undecided != 2'd0));
 
   always_comb begin
     head_ready = 1'b0;
@@ -416,6 +443,7 @@ module ibuf_packer (
     cell_last = 1'b0;
     cell_error = 1'b0;
     cell_class = '0;
+    cell_cut = 1'b0;
     for (int c = 0; c < CELLS; c++) begin
       cell_data = cell_data | (stored[512*c +: 512] & {512{head_select[c]}});
       cell_bytes = cell_bytes | (entry_bytes[c] & {7{head_select[c]}});
@@ -423,6 +451,7 @@ module ibuf_packer (
       cell_last = cell_last | (entry_last[c] & head_select[c]);
       cell_error = cell_error | (entry_error[c] & head_select[c]);
       cell_class = cell_class | (entry_class[c] & {3{head_select[c]}});
+      cell_cut = cell_cut | (entry_cut[c] & head_select[c]);
     end
   end
 

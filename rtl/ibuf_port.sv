@@ -29,8 +29,11 @@ module ibuf_port #(
   output logic         cell_last,
   output logic         cell_error,
   output logic [2:0]   cell_class,
+  output logic         cell_cut,
   input  logic         cell_gnt,
-  input  logic         frame_refused
+  input  logic         frame_refused,
+  input  logic         cell_decided,
+  output logic         frame_lost
 );
 
   logic        deskew_valid;
@@ -151,8 +154,11 @@ module ibuf_port #(
     .cell_last     (cell_last),
     .cell_error    (cell_error),
     .cell_class    (cell_class),
+    .cell_cut      (cell_cut),
     .cell_gnt      (cell_gnt),
-    .frame_refused (frame_refused)
+    .frame_refused (frame_refused),
+    .cell_decided  (cell_decided),
+    .frame_lost    (frame_lost)
   );
 
 endmodule

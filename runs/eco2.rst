@@ -89,7 +89,9 @@ refusal, still occurs in two of the three spacings.
 
 Saturation of FRAME_DROPS cannot be reached from the pins within the bench's budget (about 1.4e9 cycles at three
 losses a cycle). ``make check-drop-saturation`` checks it at unit level on ibuf_admit, from preset counts. A step of
-three no longer occurs from release 1.2, because a refusal and a packer cut of one port cannot meet. The clear
+three no longer occurs from release 1.2 because of the first-cell hold. A next frame's first cell is committed at
+the earliest four cycles after a cut cell's decision. A refusal and a cut of one frame can still fall in one
+cycle, with the cut undone. The clear
 sweeps are still timed to the present RTL latencies, as in release 1.1.
 
 The twelve runs take 17 s together. On the patched copy, sign-off's bench check passed, coverage reached 99.7% of

@@ -2,7 +2,7 @@
 set -u
 
 work=${1:?work folder}
-rtl=${2:-${RTL_LIST:-build/eco2/src/rtl/files.f}}
+rtl=${2:-${RTL_LIST:-rtl/files.f}}
 simulate=${SIMULATE:-tools/simulate.sh}
 seconds=${DROP_SATURATION_SECONDS:-300}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell

@@ -3,9 +3,12 @@
 
 Status 0 when the size, the class and every pin (direction, use and shapes) agree, 1 when any differs, and 2 when
 either file cannot be read. Obstructions are counted and reported but may differ, since they follow the routing.
+The first abstract may also be given as a pin list written by --write-pins, which holds the size, the class and a
+digest of each pin, so that a release's abstract can be held to one that the present sources no longer build.
 """
 
 import argparse
+import hashlib
 import re
 import sys
 
@@ -70,14 +73,79 @@ def read_lef(path):
     return macros
 
 
+def pin_digest(pin):
+    text = f"{pin['direction']} {pin['use']} " + " ".join(f"{layer}:{shape}" for layer, shape in pin["shapes"])
+    return hashlib.sha256(text.encode()).hexdigest()[:16]
+
+
+def write_pins(macros, path, title):
+    lines = [f"# {title}"]
+    for name in sorted(macros):
+        macro = macros[name]
+        lines.append(f"macro {name}")
+        lines.append(f"size {macro['size']}")
+        lines.append(f"class {macro['class']}")
+        for pin in sorted(macro["pins"]):
+            shapes = len(macro["pins"][pin]["shapes"])
+            lines.append(f"pin {pin} {shapes} {pin_digest(macro['pins'][pin])}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def read_pins(path):
+    """A pin list as written by write_pins, in the form that the comparison takes: digests stand for shapes."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        cannot_run(str(error))
+    macros = {}
+    macro = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "macro" and len(words) == 2:
+            macro = {"size": None, "class": None, "pins": {}, "obs": None}
+            macros[words[1]] = macro
+        elif macro is not None and words[0] in ("size", "class") and len(words) > 1:
+            macro[words[0]] = " ".join(words[1:])
+        elif macro is not None and words[0] == "pin" and len(words) == 4 and words[2].isdigit():
+            macro["pins"][words[1]] = {"digest": words[3], "count": int(words[2])}
+        else:
+            cannot_run(f"{path}:{number}: cannot read '{line}'")
+    if not macros:
+        cannot_run(f"{path} holds no macro")
+    return macros
+
+
+def digested(macros):
+    """The same abstract with each pin given by its digest, to compare with a pin list."""
+    result = {}
+    for name, macro in macros.items():
+        pins = {pin: {"digest": pin_digest(value), "count": len(value["shapes"])} for pin, value in macro["pins"].items()}
+        result[name] = {"size": macro["size"], "class": macro["class"], "pins": pins, "obs": macro["obs"]}
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
-    parser.add_argument("after")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("after", nargs="?")
+    parser.add_argument("--report")
+    parser.add_argument("--write-pins", metavar="FILE", help="write the pin list of the first abstract and stop")
+    parser.add_argument("--title", default="pin list of a LEF abstract, written by scripts/lef_compare.py --write-pins")
     arguments = parser.parse_args()
-    before = read_lef(arguments.before)
-    after = read_lef(arguments.after)
+    if arguments.write_pins:
+        write_pins(read_lef(arguments.before), arguments.write_pins, arguments.title)
+        return
+    if not arguments.after or not arguments.report:
+        cannot_run("give two abstracts and --report")
+    if arguments.before.endswith(".pins"):
+        before = read_pins(arguments.before)
+        after = digested(read_lef(arguments.after))
+    else:
+        before = read_lef(arguments.before)
+        after = read_lef(arguments.after)
 
     lines = []
     misses = 0
@@ -93,14 +161,17 @@ def main():
         missing = sorted(set(old["pins"]) - set(new["pins"]))
         added = sorted(set(new["pins"]) - set(old["pins"]))
         changed = [pin for pin in sorted(set(old["pins"]) & set(new["pins"])) if old["pins"][pin] != new["pins"][pin]]
-        shapes = sum(len(pin["shapes"]) for pin in old["pins"].values())
+        shapes = sum(pin.get("count", len(pin.get("shapes", []))) for pin in old["pins"].values())
         lines.append(f"{name} pins: {len(old['pins'])} | {len(new['pins'])} | {shapes} shapes compared, "
                      f"{len(missing)} missing, {len(added)} added, {len(changed)} changed")
         for pin in missing[:20] + added[:20] + changed[:20]:
             lines.append(f"  pin {pin} differs")
         misses += len(missing) + len(added) + len(changed)
-        lines.append(f"{name} obstructions: {len(old['obs'])} | {len(new['obs'])} shapes "
-                     f"({'same' if old['obs'] == new['obs'] else 'differ, as the routing under them does'})")
+        if old["obs"] is None:
+            lines.append(f"{name} obstructions: not in the pin list | {len(new['obs'])} shapes")
+        else:
+            lines.append(f"{name} obstructions: {len(old['obs'])} | {len(new['obs'])} shapes "
+                         f"({'same' if old['obs'] == new['obs'] else 'differ, as the routing under them does'})")
     lines.append("result: outline and pins agree" if misses == 0 else f"result: {misses} differences in outline or pins")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -3,12 +3,12 @@ set -u
 
 work=${1:?work folder}
 shift
-tb=${TB_DIR:-build/eco1/src/tb}
+tb=${TB_DIR:-tb}
 if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
   tb=$1
   shift
 fi
-rtl=${RTL_LIST:-build/eco1/src/rtl/files.f}
+rtl=${RTL_LIST:-rtl/files.f}
 simulate=${SIMULATE:-tools/simulate.sh}
 seconds=${LOSS_WATCH_SECONDS:-900}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell

@@ -12,27 +12,26 @@ scan_clk, in the modes `func` and `shift`.
 |---|---|---|
 | ![routed layout](doc/images/layout.png) | ![cells of the first ECO](doc/images/eco_cells.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
 
-Release 1.2 is the newest release. It is release 1.1 with the packers' refusal handling fixed, taken as a second
-ECO on the routed database of release 1.1: a packer holds a frame's first cell until admission has decided every
-earlier cell of its port, so a late refusal can no longer take the next frame or leave a cell allocated (design
-review rows DR-21 to DR-23). The change is the patch eco/eco2.patch, which `make eco2` applies after eco/eco1.patch to
-a copy of the RTL and bench under build/eco2, and its layout e9 is layout e5 with 1,472 cells added, 685 removed and no start cell moved or resized (runs/eco2.rst).
-Release 1.2 is signed off: the release run s5 (`signoff run signoff/dalkeith_ibuf_eco2.toml --release` on a clean
-clone of commit 336fb82 beside the locked limits, after `make eco2`) gave `SIGNOFF PASS dalkeith_ibuf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the frozen table against e5 and the ECO's own targets held, and every one of the
-project's own checks passed on the same layout (runs/signoff_s5.rst).
+The sources in `rtl/` and `tb/` are those of release 1.2, the newest release: release 1.0's RTL with the two
+functional fixes of releases 1.1 and 1.2 in it, and release 1.2's bench. `make gds` builds a new layout of them from
+the RTL, the start of release 2.0, whose aim is lower power and spare cells at release 1.0's outline, pins and
+abstract. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
 
-Release 1.1 is release 1.0 with FRAME_DROPS counting the frames that a packer cuts or drops whole, and frames with
-no bytes, taken as an ECO on release 1.0's routed database (eco/eco1.patch, `make eco`, layout e5, runs/eco1.rst).
-It stands signed off by its release run s4 (`SIGNOFF PASS dalkeith_ibuf_eco1: 30 passed; not applicable: antenna,
-rebuilt, levels, faults` on a clean clone of commit 4727db7, runs/signoff_s4.rst), and release 1.0 by run s3 on
-commit 81a55ad. `make gds` and `make eco` still build r18 and e5 bit for bit, and `make signoff RELEASE=1.1` or
-`RELEASE=1.0` judges either again on its own layout. The routed picture is of r18 (commit 81a55ad); the placement
-pictures are of e5 (commit 47e95fb, `make eco-picture`) and of e9 (commit 13c066f, `make eco2-picture`), with each
-ECO's cells in magenta over the units.
+| Release | Layout | Release commit | Command on a clone of that commit | Release run |
+|---|---|---|---|---|
+| 1.0 | r18, the full flow | 81a55ad | `make gds` | s3, runs/signoff_s3.rst |
+| 1.1 | e5, FRAME_DROPS counts packer losses, an ECO on r18 | 4727db7 | `make eco` | s4, runs/signoff_s4.rst |
+| 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
 
-The table gives each target of the specification against the figures of layout e9, and those of e5 where they
-differ. Timing, drop, DRC and LVS figures are the release run's; clock, Gray, SLVT and scan figures come from the
-project's own checks on e9. `signoff/pending` is empty, and *dalkeith-ibuf release notes* list what differs from
+Each release run gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
+limits, and the project's own checks passed on the same layout. Release 1.2's layout e9 is layout e5 with 1,472
+cells added, 685 removed and no start cell moved or resized (runs/eco2.rst). The routed picture is of r18 (commit
+81a55ad); the placement pictures are of e5 (commit 47e95fb) and of e9 (commit 13c066f), with each ECO's cells in
+magenta over the units.
+
+The table gives each target of the specification against the figures of release 1.2's layout e9, and those of e5
+where they differ. Timing, drop, DRC and LVS figures are the release run's; clock, Gray, SLVT and scan figures come
+from the project's own checks on e9. `signoff/pending` is empty, and *dalkeith-ibuf release notes* list what differs from
 release 1.1 and the known limitations.
 
 | Target | Limit | e9 (release 1.2) | e5 (release 1.1) | Measured by |
@@ -71,17 +70,16 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks on the twice-patched copy of release 1.2, and beside them the flow at full size through detailed routing, the early sign-off run on the placed layout, the floorplan and route checks, the equivalence of the routed netlist with the RTL, both ECO stages through detailed routing and the equivalence of release 1.2's netlist with its patched RTL |
-| `make gds` | synthesis, floorplan, placement, clock trees, routing, fill and GDS of release 1.0 (layout r18) |
-| `make eco` | the patched copy under `build/eco1`, its synthesis, and the ECO stage on r18's database through fill and GDS (layout e5, release 1.1) |
-| `make eco2` | the twice-patched copy under `build/eco2`, its synthesis, and the ECO stage on e5's database through fill and GDS (layout e9, release 1.2); `make eco2-route`, `make test-eco2`, `make eco2-equivalence`, `make eco2-except` and `make eco2-picture` are release 1.2's forms of the ECO targets |
-| `make handoff` | the hand-off views (GDS, routed database, LEF, Liberty and SDC for each mode and corner, netlist, SPEF, DEF) of release 1.0 under `build/handoff/` and of release 1.2 under `build/handoff-eco2/` (`HANDOFF_ECO=eco1` for release 1.1's, under `build/handoff-eco1/`), and the comparison of the two abstracts' outline and pins; `HANDOFF_RESULTS` names another results folder |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, and beside them the flow at full size through detailed routing, the early sign-off run on the placed layout, the floorplan and route checks, and the equivalence of the routed netlist with the RTL |
+| `make gds` | synthesis, floorplan, placement, clock trees, routing, fill and GDS of the RTL in `rtl/`, with a database saved after each stage |
+| `make test` | the sign-off command's function checks on the RTL and bench |
+| `make eco ECO_PATCHES=...` | a metal-level ECO: the patches applied to a copy of the sources under `build/eco`, its synthesis, and the ECO stage on the routed database of `make gds` (or of `ECO_START_RESULTS`) through fill and GDS; `make eco-equivalence`, `make eco-except` and `make eco-picture` go with it |
+| `make handoff` | the hand-off views (GDS, routed database, LEF, Liberty and SDC for each mode and corner, netlist, SPEF, DEF) under `build/handoff/`, and the comparison of the abstract's outline and pins with release 1.0's pin list (`tests/cases/release10_abstract.pins`) |
 | `make handoff-check` | reads the hand-off views as an integrator would and holds the models and the hand-off SDC to flat timing at ports of each interface; fails on a difference over 10 ps (`make handoff-check-case` shows it failing) |
 | `make layout-reports REPORT_RUN=rN REPORT_COMMIT=C` | the clock tree, Gray pointer and path excerpt reports of the routed layout, copied to `runs/` |
 | `make hold-buffers REPORT_RUN=rN REPORT_COMMIT=C` | the hold buffers of the routed layout by class, stage and binding mode, copied to `runs/` |
 | `make placement-picture REPORT_RUN=rN REPORT_COMMIT=C` | the placement picture by unit |
-| `make signoff` | rebuilds the newest release's layout (e9) and runs `signoff run signoff/dalkeith_ibuf_eco2.toml` with the project's own checks on it (`make own-checks`, which on an ECO's layout adds `make check-loss-watch` and `make check-drop-saturation`); fails if either fails. `RELEASE=1.1` or `RELEASE=1.0` judges an earlier release on its own layout with its own configuration, and `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
-| `make eco-except`, `make eco2-except` | write the except list of an ECO's frozen check from its stage's summary |
+| `make signoff` | builds the layout and runs `signoff run signoff/dalkeith_ibuf.toml` with the project's own checks on it (`make own-checks`); fails if either fails. `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
 | `make model` | the two protocol models (outside CI) |
 | `make check-cases` | shows each of the project's own checks failing on its bad input |
 | `make bump-map` | writes the supply feed points of the sign-off configuration (`signoff/bumps.toml`) |
@@ -96,12 +94,12 @@ of their inputs changes.
 | `rtl/` | the RTL, one module per file, listed in `rtl/files.f` |
 | `models/` | simulation models of the three macros, and the protocol models in `models/murphi/` |
 | `tb/` | the self-checking testbench and its reference model |
-| `eco/` | the patches of releases 1.1 and 1.2 and the scripts that build their copies and except lists |
+| `eco/` | the scripts of the ECO stage that build a patched copy's design description and the except list |
 | `tests/` | unit benches, the project's own check benches, and bad inputs in `tests/cases/` |
 | `constraints/` | the SDC of each mode |
 | `flow/` | the layout flow settings and hooks |
 | `scripts/` | the project's own sign-off scripts |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, integration notes and the design review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
