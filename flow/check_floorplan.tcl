@@ -65,8 +65,15 @@ if {[file exists $record_file]} {
   set record [read $record_channel]
   close $record_channel
   set sized [expr {100.0 * ([dict get $record cell_area] + [dict get $record macro_area]) / ($core_width * $core_height)}]
-  verdict floorplan_utilization [expr {abs($sized - $target_utilization) < 0.5}] \
-    [format "%.2f%% of the core from the synthesized cells and macros" $sized]
+  # With release 1.0's die kept, that die was sized at 62% for the frozen netlist, and a smaller netlist starts
+  # below it.
+  if {[info exists ::env(FLOORPLAN_DIE_HEIGHT)] && $::env(FLOORPLAN_DIE_HEIGHT) ne ""} {
+    verdict floorplan_utilization [expr {$sized < $target_utilization + 0.5 && abs($die_height - $::env(FLOORPLAN_DIE_HEIGHT)) < 0.001}] \
+      [format "%.2f%% of release 1.0's core from the synthesized cells and macros, die height %.2f um" $sized $die_height]
+  } else {
+    verdict floorplan_utilization [expr {abs($sized - $target_utilization) < 0.5}] \
+      [format "%.2f%% of the core from the synthesized cells and macros" $sized]
+  }
 } else {
   verdict floorplan_utilization 0 "no record of the floorplan step"
 }

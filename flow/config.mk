@@ -43,6 +43,8 @@ export PDN_TCL = $(IBUF_FLOW)/pdn.tcl
 export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 2.16
+# release 1.0's die, 328.86 x 219.24 um, which the chip takes as a drop-in
+export FLOORPLAN_DIE_HEIGHT = 219.24
 export LANE_CHANNEL = 7.02
 export BANK_CHANNEL = 12.96
 export LINK_CHANNEL = 7.02

@@ -22,8 +22,14 @@ set aspect $::env(FLOORPLAN_ASPECT)
 set margin $::env(FLOORPLAN_MARGIN)
 set target [expr {($cell_area + $macro_area) / $utilization}]
 set ideal [expr {(($aspect + 1) * $margin + sqrt(pow(($aspect + 1) * $margin, 2) - $aspect * (4 * $margin * $margin - $target))) / $aspect}]
+# A release that the chip takes as a drop-in keeps the die height of release 1.0 (FLOORPLAN_DIE_HEIGHT), and the
+# utilization then follows from the cells.
+set heights [list [expr {0.27 * floor($ideal / 0.27)}] [expr {0.27 * ceil($ideal / 0.27)}]]
+if {[info exists ::env(FLOORPLAN_DIE_HEIGHT)] && $::env(FLOORPLAN_DIE_HEIGHT) ne ""} {
+  set heights [list $::env(FLOORPLAN_DIE_HEIGHT)]
+}
 set best ""
-foreach die_height [list [expr {0.27 * floor($ideal / 0.27)}] [expr {0.27 * ceil($ideal / 0.27)}]] {
+foreach die_height $heights {
   set die_width [expr {$aspect * $die_height}]
   set core_width [expr {$die_width - 2 * $margin}]
   set core_height [expr {$die_height - 2 * $margin}]
