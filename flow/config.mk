@@ -68,6 +68,8 @@ export POST_DETAIL_PLACE_TCL = $(IBUF_FLOW)/place.tcl
 export SCAN_CHAINS = 32
 # about 900 flops a chain, read as at most 10% over
 export SCAN_CHAIN_LIMIT = 990
+# spare cell clusters about 20 um apart over the standard-cell area, for metal-only fixes
+export SPARE_PITCH = 20
 
 # clock tree
 export MIN_CLK_ROUTING_LAYER = M5

@@ -19,13 +19,14 @@ GROUPS = [
     ("logic of no unit", "#c8c8c8"),
     ("inserted buffers", "#cfc96b"),
     ("cells of an ECO", "#e0107a"),
+    ("spare cells", "#00b8c8"),
 ]
 GROUP_INDEX = {name: index for index, (name, colour) in enumerate(GROUPS)}
 
 # Cells are far smaller than a pixel, so the buffers go underneath and the units show through them.
 DRAWING_ORDER = ["inserted buffers", "logic of no unit", "lanes", "ports", "cell write and banks",
                  "link, queues and admission", "egress", "AHB and registers", "clock tree", "SRAM macros",
-                 "cells of an ECO"]
+                 "cells of an ECO", "spare cells"]
 
 UNITS = [
     (r"g_lane\[", "lanes"),
@@ -155,6 +156,8 @@ def main():
             group = "SRAM macros"
         elif kind in ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL") or kind.startswith("ENDCAP"):
             continue
+        elif name.startswith("spare_"):
+            group = "spare cells"
         elif CLOCK_NAMES.search(name) or master.startswith("ICG"):
             group = "clock tree"
         elif start_names is not None and name not in start_names:
@@ -199,7 +202,7 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(int(x), int(y), int(x + width * units), int(y + height * units))
-        if group == "cells of an ECO":
+        if group in ("cells of an ECO", "spare cells"):
             # a few pixels across, since a cell is far smaller than one
             box = box.enlarged(int(0.8 * units))
         top.shapes(layers[GROUP_INDEX[group]]).insert(box)
@@ -224,7 +227,8 @@ def main():
 
     write(arguments.title, x0, y1 + margin + 0.7 * line)
     entries = []
-    shown = [group for group in GROUPS if group[0] != "cells of an ECO" or start_names is not None]
+    shown = [group for group in GROUPS if (group[0] != "cells of an ECO" or start_names is not None)
+             and (group[0] != "spare cells" or counts[group[0]] > 0)]
     for name, colour in shown:
         note = ", drawn beneath" if name == "inserted buffers" else ""
         entries.append(f"{name} ({counts[name]}{note})")
@@ -237,7 +241,7 @@ def main():
         row, column = divmod(index, columns)
         x = x0 + offsets[column]
         y = y0 - margin - (row + 0.7) * line
-        top.shapes(layers[index]).insert(db.Box(int(x), int(y - 5 * pixel), int(x + 14 * pixel), int(y + 5 * pixel)))
+        top.shapes(layers[GROUP_INDEX[shown[index][0]]]).insert(db.Box(int(x), int(y - 5 * pixel), int(x + 14 * pixel), int(y + 5 * pixel)))
         write(entry, x + 20 * pixel, y)
 
     # drawing

@@ -217,4 +217,7 @@ if {!$placed && [llength $scan_flops] == 0} {
   global_connect
   read_sdc $::env(IBUF_SDC)
   puts "scan: [llength $sequence] flops in $chains chains of up to $length"
+
+  # spare cells, placed once the chains are laid and before legalization
+  source $::env(IBUF_FLOW)/spares.tcl
 }

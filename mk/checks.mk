@@ -133,5 +133,6 @@ check-cases:
 	sed -f tests/cases/drop_saturation_wrap.sed rtl/ibuf_admit.sv > $(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv; \
 	sed 's#^.*/ibuf_admit.sv$$#$(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv#' $(CHECK_RTL_LIST) > $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f; \
 	$(call expect_miss,drop_saturation_wrap,SIMULATE=$(SIMULATE) scripts/drop_saturation.sh $(CHECK_BUILD)/cases/drop_saturation $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f); \
+	$(call expect_miss,spare_untied_input,python3 scripts/spare_list.py tests/cases/spare_untied_input.def --lef $(check_lefs)); \
 	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
 	exit $$failed

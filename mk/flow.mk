@@ -27,7 +27,7 @@ endef
 
 config_names := $(shell sed -n 's/^\(override \)\{0,1\}export \([A-Za-z0-9_]*\).*/\2/p' flow/config.mk | sort -u)
 synth_names := DESIGN_NAME ASAP7_USE_VT MACROS DONT_USE_CELLS SYNTH_%
-place_names := PLACE_% GPL_% CELL_PAD_% DETAIL_PLACEMENT_ARGS ENABLE_DPO DPO_% %_GLOBAL_PLACE_TCL %_RESIZE_TCL %_DETAIL_PLACE_TCL SCAN_CHAIN%
+place_names := PLACE_% GPL_% CELL_PAD_% DETAIL_PLACEMENT_ARGS ENABLE_DPO DPO_% %_GLOBAL_PLACE_TCL %_RESIZE_TCL %_DETAIL_PLACE_TCL SCAN_CHAIN% SPARE_%
 cts_names := CTS_% %_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_CLK_ROUTING_LAYER
 grt_names := %_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR SCAN_CLOCK_LEAD
 droute_names := %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_%
@@ -71,7 +71,7 @@ floorplan: $(results)/2_floorplan.odb
 
 # placement, with the scan chains stitched after global placement
 $(stamps)/place.sum: $(stamps)/floorplan.sum FORCE
-	$(call content_stamp,$@,$(stamps)/floorplan.sum flow/scan.tcl flow/constraints.tcl flow/place.tcl,$(call settings,$(place_names)))
+	$(call content_stamp,$@,$(stamps)/floorplan.sum flow/scan.tcl flow/spares.tcl flow/constraints.tcl flow/place.tcl,$(call settings,$(place_names)))
 
 $(results)/3_place.odb: $(stamps)/place.sum | $(results)/2_floorplan.odb
 	$(orfs) do-place

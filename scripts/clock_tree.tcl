@@ -98,11 +98,11 @@ foreach clock_name $clocks {
                   $macro_column $verdict [lindex $earliest 1] [lindex $latest 1]]
 }
 
-# every register must sit in one of the mode's domains
+# every register must sit in one of the mode's domains, but for the spare flops, whose clock pins are tied
 set unclocked {}
 set counted_names [lsort -unique $counted]
 foreach pin [all_registers -clock_pins] {
-  if {[lsearch -sorted $counted_names [get_full_name $pin]] < 0} {
+  if {[lsearch -sorted $counted_names [get_full_name $pin]] < 0 && ![string match spare_* [get_full_name $pin]]} {
     lappend unclocked [get_full_name $pin]
   }
 }
