@@ -34,8 +34,10 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # so paths are built 5% longer than the layout's derate.
 set_layout_estimate -figures {derate 0.05}
 
-# registers as written
-set_register_policy keep
+# Registers as written, with the logic between them free in form, which leaves fewer inverters behind the QN
+# outputs. set_keep_registers holds each register under its own name and true value, because the sign-off RTL
+# check pairs registers by value: a stored complement passes eqcheck but fails that check.
+set_register_policy free
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
