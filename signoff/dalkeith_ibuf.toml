@@ -107,3 +107,19 @@ reason = "MARKER_SPACING below 128 is stored as 128 by the register file, so the
 [power]
 workload = "test=workload"
 mode = "func"
+# release 2.0 targets, fixed from the analysis of release 1.2's layout e9 before the new build's first layout
+[[goal]]
+figure = "power_mw"
+max = 150.0
+
+[[goal]]
+figure = "placed_cells"
+max = 116000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 20433.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020

@@ -1,0 +1,2 @@
+# the second buffer of the table loses its delay line
+3d
