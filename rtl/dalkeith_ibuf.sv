@@ -145,6 +145,7 @@ module dalkeith_ibuf
       .rx_rst              (rx_reset),
       .core_clk            (core_clock),
       .core_rst            (core_reset),
+      .scan_en             (scan_en),
       .rx_data             (rx_data[66*n +: 66]),
       .rx_valid            (rx_valid[n]),
       .marker_spacing      (marker_spacing),

@@ -5,6 +5,7 @@ module ibuf_admit
 ) (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    scan_en,
   input  logic                    stall,
 
   input  logic                    enqueue_valid,
@@ -187,6 +188,7 @@ module ibuf_admit
   logic [11:0]          port_writeback;
   logic [11:0]          pool_writeback;
   logic [11:0]          free_writeback;
+  logic                 count_clock;
 
   assign class_value = read_same_class ? last_class : read_class_count;
   assign port_value = read_same_port ? last_port : read_port_count;
@@ -224,7 +226,15 @@ module ibuf_admit
   assign pool_writeback = (admit & pooled) ? pool_sum : pool_value;
   assign free_writeback = admit ? free_sum : free_value;
 
-  always_ff @(posedge core_clk) begin
+  // occupancy counters
+  ibuf_clock_gate u_gate_count (
+    .clk       (core_clk),
+    .enable    (read_valid | ~core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (!core_rst_n) begin
       for (int q = 0; q < 32; q++) begin
         class_count[q] <= '0;
@@ -234,21 +244,23 @@ module ibuf_admit
       end
       pool_total <= '0;
       free_total <= 12'(NUM_CELLS);
-      refusing <= '0;
     end else begin
-      if (read_valid) begin
-        for (int q = 0; q < 32; q++) begin
-          if ((read_queue == 5'(q)) & ((q % 8) < NUM_CLASSES)) begin
-            class_count[q] <= class_writeback;
-          end
+      for (int q = 0; q < 32; q++) begin
+        if ((read_queue == 5'(q)) & ((q % 8) < NUM_CLASSES)) begin
+          class_count[q] <= class_writeback;
         end
-        port_count[read_port] <= port_writeback;
-        pool_total <= pool_writeback;
-        free_total <= free_writeback;
       end
-      if (read_valid & ~read_dequeue) begin
-        refusing[read_port] <= read_first ? ~admit : (port_refusing | ~admit);
-      end
+      port_count[read_port] <= port_writeback;
+      pool_total <= pool_writeback;
+      free_total <= free_writeback;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      refusing <= '0;
+    end else if (read_valid & ~read_dequeue) begin
+      refusing[read_port] <= read_first ? ~admit : (port_refusing | ~admit);
     end
   end
 
@@ -350,6 +362,19 @@ module ibuf_admit
     end
   end
 
+  // One gate serves each counter array, because the elements of an array that several blocks write must share
+  // one clock.
+  logic [31:0] class_event;
+  logic        class_drops_clock;
+  logic        frame_drops_clock;
+
+  ibuf_clock_gate u_gate_class_drops (
+    .clk       (core_clk),
+    .enable    ((|class_event) | ~core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (class_drops_clock)
+  );
+
   for (genvar q = 0; q < 32; q++) begin : g_class_drops
     if ((q % 8) < NUM_CLASSES) begin : g_used
       logic        clear_here;
@@ -358,9 +383,10 @@ module ibuf_admit
 
       assign clear_here = clear_class[q];
       assign count_here = drop_class[q];
+      assign class_event[q] = count_here | clear_here;
       assign base = (class_drops[q] == 32'hFFFF_FFFF) ? class_drops[q] : class_drops[q] + 32'd1;
 
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge class_drops_clock) begin
         if (!core_rst_n) begin
           class_drops[q] <= '0;
         end else if (count_here) begin
@@ -370,6 +396,7 @@ module ibuf_admit
         end
       end
     end else begin : g_unused
+      assign class_event[q] = 1'b0;
       assign class_drops[q] = '0;
     end
   end
@@ -390,6 +417,13 @@ module ibuf_admit
     end
   end
 
+  ibuf_clock_gate u_gate_frame_drops (
+    .clk       (core_clk),
+    .enable    ((|drop_port) | (|cut_port) | (|frame_lost) | (|clear_port) | ~core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (frame_drops_clock)
+  );
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_frame_drops
     logic        clear_here;
     logic [1:0]  step;
@@ -399,7 +433,7 @@ module ibuf_admit
     assign step = 2'(drop_port[p]) + 2'(cut_port[p]) + 2'(frame_lost[p]);
     assign sum = {1'b0, frame_drops[p]} + {31'd0, step};
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge frame_drops_clock) begin
       if (!core_rst_n) begin
         frame_drops[p] <= '0;
       end else if (step != 2'd0) begin
@@ -417,6 +451,7 @@ module ibuf_admit
   logic [1:0]  stat_port;
   logic [4:0]  stat_queue;
   logic [2:0]  stat_word;
+  logic        stat_clock;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -455,10 +490,17 @@ module ibuf_admit
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  ibuf_clock_gate u_gate_stat (
+    .clk       (core_clk),
+    .enable    (stat_valid | ~core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stat_clock)
+  );
+
+  always_ff @(posedge stat_clock) begin
     if (!core_rst_n) begin
       stat_data <= '0;
-    end else if (stat_valid) begin
+    end else begin
       stat_data <= stat_value;
     end
   end

@@ -134,6 +134,7 @@ module ibuf_buffer
   ) u_admit (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .stall          (stall),
     .enqueue_valid  (enqueue_valid),
     .enqueue_port   (enqueue_port),
@@ -214,6 +215,7 @@ module ibuf_buffer
   ) u_queue (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .event_valid      (event_valid),
     .event_dequeue    (event_dequeue),
     .event_admit      (event_admit),
@@ -284,6 +286,7 @@ module ibuf_buffer
   ibuf_link u_link (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .head_read        (head_read),
     .head_cell        (head_cell),
     .head_entry       (head_entry),
@@ -331,6 +334,7 @@ module ibuf_buffer
     ibuf_link_ram u_link_ram (
       .core_clk    (core_clk),
       .core_rst_n  (core_rst_n),
+      .scan_en     (scan_en),
       .enable      (link_enable[b]),
       .write       (link_write[b]),
       .index       (link_index[8*b +: 8]),

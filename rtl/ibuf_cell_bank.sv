@@ -20,6 +20,7 @@ module ibuf_cell_bank (
   logic         read_capture;
   logic [511:0] macro_read_data;
   logic         write_clock;
+  logic         macro_clock;
   logic         read_clock;
 
   // bank channel address and write data
@@ -52,9 +53,17 @@ module ibuf_cell_bank (
     macro_data <= write_data;
   end
 
-  // macros
+  // Both macros are clocked only in cycles where they are enabled, to save their clock pin power. The gate takes the
+  // same registered enable that the macros sample.
+  ibuf_clock_gate u_gate_macro (
+    .clk       (core_clk),
+    .enable    (macro_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clock)
+  );
+
   fakeram7_256x256 u_low (
-    .clk     (core_clk),
+    .clk     (macro_clock),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_index),
@@ -63,7 +72,7 @@ module ibuf_cell_bank (
   );
 
   fakeram7_256x256 u_high (
-    .clk     (core_clk),
+    .clk     (macro_clock),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_index),

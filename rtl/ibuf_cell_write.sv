@@ -58,6 +58,7 @@ module ibuf_cell_write
   logic [1:0]           start_port;
   logic [NUM_PORTS-1:0] eligible;
   logic                 bus_clock;
+  logic                 enqueue_clock;
 
   // bank choice for the cell on the write bus
   always_comb begin
@@ -129,18 +130,6 @@ module ibuf_cell_write
   end
 
   // write bus register
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      bus_port <= port_choice;
-      bus_class <= cell_class[3*port_choice +: 3];
-      bus_first <= cell_first[port_choice];
-      bus_last <= cell_last[port_choice];
-      bus_error <= cell_error[port_choice];
-      bus_cut <= cell_cut[port_choice];
-      bus_bytes <= cell_bytes[7*port_choice +: 7];
-    end
-  end
-
   ibuf_clock_gate u_gate_write_bus (
     .clk       (core_clk),
     .enable    (accept),
@@ -149,6 +138,13 @@ module ibuf_cell_write
   );
 
   always_ff @(posedge bus_clock) begin
+    bus_port <= port_choice;
+    bus_class <= cell_class[3*port_choice +: 3];
+    bus_first <= cell_first[port_choice];
+    bus_last <= cell_last[port_choice];
+    bus_error <= cell_error[port_choice];
+    bus_cut <= cell_cut[port_choice];
+    bus_bytes <= cell_bytes[7*port_choice +: 7];
     write_data <= cell_data[512*port_choice +: 512];
   end
 
@@ -161,17 +157,22 @@ module ibuf_cell_write
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (bus_drain) begin
-      enqueue_port <= bus_port;
-      enqueue_class <= bus_class;
-      enqueue_first <= bus_first;
-      enqueue_last <= bus_last;
-      enqueue_error <= bus_error;
-      enqueue_cut <= bus_cut;
-      enqueue_bytes <= bus_bytes;
-      enqueue_cell <= {bank_choice, cache_index[8*bank_choice +: 8]};
-    end
+  ibuf_clock_gate u_gate_enqueue (
+    .clk       (core_clk),
+    .enable    (bus_drain),
+    .scan_en   (scan_en),
+    .gated_clk (enqueue_clock)
+  );
+
+  always_ff @(posedge enqueue_clock) begin
+    enqueue_port <= bus_port;
+    enqueue_class <= bus_class;
+    enqueue_first <= bus_first;
+    enqueue_last <= bus_last;
+    enqueue_error <= bus_error;
+    enqueue_cut <= bus_cut;
+    enqueue_bytes <= bus_bytes;
+    enqueue_cell <= {bank_choice, cache_index[8*bank_choice +: 8]};
   end
 
 endmodule

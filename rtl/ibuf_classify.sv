@@ -3,6 +3,7 @@ module ibuf_classify #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [10:0] max_frame,
   input  logic [2:0]  default_class,
   input  logic [23:0] pcp_map,
@@ -31,6 +32,7 @@ module ibuf_classify #(
   logic [3:0]  full_words_q;
   logic [12:0] remaining;
   logic [12:0] remaining_q;
+  logic        word_clock;
 
   // configuration, registered once
   always_ff @(posedge clk) begin
@@ -50,11 +52,18 @@ module ibuf_classify #(
   assign mapped_limited = (mapped > TOP_CLASS) ? TOP_CLASS : mapped;
   assign word_index = sof ? 2'd0 : word_index_q;
 
-  always_ff @(posedge clk) begin
+  ibuf_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (rst | word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     if (rst) begin
       frame_class <= 3'd0;
       word_index_q <= 2'd0;
-    end else if (word_valid) begin
+    end else begin
       word_index_q <= (word_index == 2'd2) ? 2'd2 : word_index + 2'd1;
       if (word_index == 2'd0) begin
         frame_class <= default_limited;
@@ -70,17 +79,21 @@ module ibuf_classify #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      full_words_q <= 4'd0;
-      remaining_q <= '0;
       giant <= 1'b0;
       runt <= 1'b0;
     end else begin
       giant <= word_valid && remaining[12];
       runt <= word_valid && eof && (full_words < 4'd8);
-      if (word_valid) begin
-        full_words_q <= full_words[3] ? 4'd8 : full_words + 4'd1;
-        remaining_q <= remaining;
-      end
+    end
+  end
+
+  always_ff @(posedge word_clock) begin
+    if (rst) begin
+      full_words_q <= 4'd0;
+      remaining_q <= '0;
+    end else begin
+      full_words_q <= full_words[3] ? 4'd8 : full_words + 4'd1;
+      remaining_q <= remaining;
     end
   end
 

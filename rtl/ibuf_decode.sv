@@ -1,6 +1,7 @@
 module ibuf_decode (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [1:0]  in_sync,
   input  logic [63:0] in_payload,
@@ -29,6 +30,7 @@ module ibuf_decode (
   logic        emit_data;
   logic        emit_end;
   logic        emit_error;
+  logic        data_clock;
 
   assign block_type = in_payload[7:0];
   assign is_data = (in_sync == SYNC_DATA);
@@ -104,10 +106,17 @@ module ibuf_decode (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ibuf_clock_gate u_gate_data (
+    .clk       (clk),
+    .enable    (emit_data | emit_end | emit_error),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     if (emit_data) begin
       data <= in_payload;
-    end else if (emit_end | emit_error) begin
+    end else begin
       data <= emit_error ? 64'd0 : terminate_data;
     end
   end

@@ -1,6 +1,7 @@
 module ibuf_descramble (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [1:0]  in_sync,
   input  logic [63:0] in_payload,
@@ -14,6 +15,8 @@ module ibuf_descramble (
   logic [57:0] history;
   logic [121:0] stream;
   logic [63:0] plain;
+  logic        history_clock;
+  logic        payload_clock;
 
   // stream bit 58 + i is payload bit i, and stream bit i came 58 bits before it
   assign stream = {in_payload, history};
@@ -26,24 +29,40 @@ module ibuf_descramble (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      history <= '0;
       out_valid <= 1'b0;
-      out_sync <= 2'b00;
       out_abort <= 1'b0;
     end else begin
       out_valid <= in_valid;
       out_abort <= in_abort;
-      if (in_valid) begin
-        history <= in_payload[63:6];
-        out_sync <= in_sync;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_payload <= plain;
+  ibuf_clock_gate u_gate_history (
+    .clk       (clk),
+    .enable    (rst | in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    if (rst) begin
+      history <= '0;
+      out_sync <= 2'b00;
+    end else begin
+      history <= in_payload[63:6];
+      out_sync <= in_sync;
     end
+  end
+
+  ibuf_clock_gate u_gate_payload (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clock)
+  );
+
+  always_ff @(posedge payload_clock) begin
+    out_payload <= plain;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module ibuf_deskew (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [3:0]   blk_valid,
   input  logic [263:0] blk_data,
   input  logic [3:0]   blk_marker,
@@ -54,6 +55,9 @@ module ibuf_deskew (
   logic        send;
   logic        lost;
   logic [65:0] current_block;
+  logic        realign;
+  logic        order_clock;
+  logic        payload_clock;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -191,18 +195,32 @@ module ibuf_deskew (
       state <= DRAIN;
       turn <= 2'd0;
       current <= 4'b0001;
+    end else begin
+      state <= state_next;
+      turn <= turn_next;
+      current <= current_next;
+    end
+  end
+
+  // lane order, taken once for each alignment
+  assign realign = (state == HUNT) && all_locked && settled && distinct_q;
+
+  ibuf_clock_gate u_gate_order (
+    .clk       (clk),
+    .enable    (rst | realign),
+    .scan_en   (scan_en),
+    .gated_clk (order_clock)
+  );
+
+  always_ff @(posedge order_clock) begin
+    if (rst) begin
       for (int k = 0; k < 4; k++) begin
         order[k] <= 4'(1 << k);
         assigned_lane[k] <= 2'(k);
       end
     end else begin
-      state <= state_next;
-      turn <= turn_next;
-      current <= current_next;
-      if (state == HUNT && all_locked && settled && distinct_q) begin
-        order <= order_q;
-        assigned_lane <= marker_lane_q;
-      end
+      order <= order_q;
+      assigned_lane <= marker_lane_q;
     end
   end
 
@@ -223,10 +241,15 @@ module ibuf_deskew (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      payload <= current_block[65:2];
-    end
+  ibuf_clock_gate u_gate_payload (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clock)
+  );
+
+  always_ff @(posedge payload_clock) begin
+    payload <= current_block[65:2];
   end
 
 endmodule

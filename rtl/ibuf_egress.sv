@@ -232,10 +232,23 @@ module ibuf_egress
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (stage2_valid) begin
-      dequeue_fifo[dequeue_write] <= dequeue_word;
+  // one gated register per entry
+  for (genvar i = 0; i < DEQUEUE_DEPTH; i++) begin : g_dequeue
+    logic        entry_clock;
+    logic [35:0] word;
+
+    ibuf_clock_gate u_gate_entry (
+      .clk       (core_clk),
+      .enable    (stage2_valid & (dequeue_write == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= dequeue_word;
     end
+
+    assign dequeue_fifo[i] = word;
   end
 
   assign dequeue_valid = dequeue_count != 3'd0;

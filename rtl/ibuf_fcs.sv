@@ -1,6 +1,7 @@
 module ibuf_fcs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [63:0] data,
   input  logic [3:0]  nbytes,
@@ -76,6 +77,8 @@ module ibuf_fcs (
   logic [31:0] state_term;
   logic        end_q;
   logic [3:0]  end_nbytes;
+  logic        word_clock;
+  logic        crc_clock;
 
   // data term of the word
   always_comb begin
@@ -87,18 +90,29 @@ module ibuf_fcs (
   always_ff @(posedge clk) begin
     if (rst) begin
       word_q <= 1'b0;
+    end else begin
+      word_q <= word_valid;
+    end
+  end
+
+  ibuf_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (rst | word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (rst) begin
       sof_q <= 1'b0;
       eof_q <= 1'b0;
       nbytes_q <= 4'd0;
       data_term <= '0;
     end else begin
-      word_q <= word_valid;
-      if (word_valid) begin
-        sof_q <= sof;
-        eof_q <= eof;
-        nbytes_q <= nbytes;
-        data_term <= data_next;
-      end
+      sof_q <= sof;
+      eof_q <= eof;
+      nbytes_q <= nbytes;
+      data_term <= data_next;
     end
   end
 
@@ -111,15 +125,26 @@ module ibuf_fcs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      crc <= INITIAL;
       end_q <= 1'b0;
-      end_nbytes <= 4'd0;
     end else begin
       end_q <= word_q & eof_q;
-      if (word_q) begin
-        crc <= data_term ^ (sof_q ? FIRST_TERM : state_term);
-        end_nbytes <= nbytes_q;
-      end
+    end
+  end
+
+  ibuf_clock_gate u_gate_crc (
+    .clk       (clk),
+    .enable    (rst | word_q),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clock)
+  );
+
+  always_ff @(posedge crc_clock) begin
+    if (rst) begin
+      crc <= INITIAL;
+      end_nbytes <= 4'd0;
+    end else begin
+      crc <= data_term ^ (sof_q ? FIRST_TERM : state_term);
+      end_nbytes <= nbytes_q;
     end
   end
 

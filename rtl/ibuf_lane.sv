@@ -3,6 +3,7 @@ module ibuf_lane (
   input  logic        rx_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        scan_en,
   input  logic [65:0] rx_data,
   input  logic        rx_valid,
   input  logic [15:0] marker_spacing,
@@ -53,6 +54,7 @@ module ibuf_lane (
 
   ibuf_lane_store u_store (
     .read_clk      (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (store_read_enable),
     .read_address  (store_read_address),
     .read_data     (store_read_data),
@@ -65,6 +67,7 @@ module ibuf_lane (
   ibuf_lane_read u_read (
     .clk                (core_clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .lane_in_reset      (lane_in_reset),
     .marker_spacing     (marker_spacing),
     .write_gray         (write_gray),

@@ -1,6 +1,7 @@
 module ibuf_lane_read (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         lane_in_reset,
   input  logic [15:0]  marker_spacing,
   input  logic [6:0]   write_gray,
@@ -57,6 +58,7 @@ module ibuf_lane_read (
   logic [1:0]  miss_count;
   logic        expected;
   logic        lane_ok;
+  logic        lock_clock;
 
   assign flush = lane_in_reset;
 
@@ -144,14 +146,33 @@ module ibuf_lane_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (fetch_valid && (count_after_pop == 2'(i))) begin
-        slot_data[i] <= fetch_block;
-      end else if (pop && (i < DEPTH - 1)) begin
-        slot_data[i] <= slot_data[(i + 1) % DEPTH];
+  // one gated register per slot, since the slots move only at the lane rate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic        fill;
+    logic        shift;
+    logic        slot_clock;
+    logic [65:0] data;
+
+    assign fill = fetch_valid && (count_after_pop == 2'(i));
+    assign shift = pop && (i < DEPTH - 1);
+
+    ibuf_clock_gate u_gate_slot (
+      .clk       (clk),
+      .enable    (fill || shift),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    // the last slot is never shifted into, so it only fills
+    always_ff @(posedge slot_clock) begin
+      if (fill || (i == DEPTH - 1)) begin
+        data <= fetch_block;
+      end else begin
+        data <= slot_data[(i + 1) % DEPTH];
       end
     end
+
+    assign slot_data[i] = data;
   end
 
   always_ff @(posedge clk) begin
@@ -205,13 +226,20 @@ module ibuf_lane_read (
   assign expected = (position == spacing);
   assign lane_ok = blk_marker && (blk_marker_lane == lock_lane);
 
-  always_ff @(posedge clk) begin
+  ibuf_clock_gate u_gate_lock (
+    .clk       (clk),
+    .enable    (rst | flush | pop),
+    .scan_en   (scan_en),
+    .gated_clk (lock_clock)
+  );
+
+  always_ff @(posedge lock_clock) begin
     if (rst | flush) begin
       lock_state <= UNLOCKED;
       lock_lane <= 2'd0;
       miss_count <= 2'd0;
       position <= 16'd0;
-    end else if (pop) begin
+    end else begin
       case (lock_state)
         UNLOCKED: begin
           if (blk_marker) begin

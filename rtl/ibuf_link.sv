@@ -3,6 +3,7 @@ module ibuf_link
 (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    scan_en,
 
   input  logic                    head_read,
   input  logic [9:0]              head_cell,
@@ -208,21 +209,45 @@ module ibuf_link
     end
 
     always_ff @(posedge core_clk) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (insert_append & low_free[i]) begin
-          slot_index[i] <= append_pending_cell[7:0];
-          slot_entry[i] <= append_pending_entry;
-        end
-        if (insert_chain & high_free[i]) begin
-          slot_index[i] <= chain_pending_cell[7:0];
-          slot_entry[i] <= chain_pending_entry;
-        end
-        if (insert_push & next_free[i]) begin
-          slot_index[i] <= push_pending_index[8*b +: 8];
-          slot_entry[i] <= push_entry;
+      stage1_index <= link_index[8*b +: 8];
+    end
+
+    // Each slot has its own gate, since a slot is written in a few cycles of a hundred at most. The push wins over the
+    // chain write and the chain write over the append where two pick one slot.
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      logic        take_append;
+      logic        take_chain;
+      logic        take_push;
+      logic        slot_clock;
+      logic [7:0]  cell_index;
+      logic [19:0] entry_value;
+
+      assign take_append = insert_append & low_free[i];
+      assign take_chain = insert_chain & high_free[i];
+      assign take_push = insert_push & next_free[i];
+
+      ibuf_clock_gate u_gate_slot (
+        .clk       (core_clk),
+        .enable    (take_append | take_chain | take_push),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        if (take_push) begin
+          cell_index <= push_pending_index[8*b +: 8];
+          entry_value <= push_entry;
+        end else if (take_chain) begin
+          cell_index <= chain_pending_cell[7:0];
+          entry_value <= chain_pending_entry;
+        end else begin
+          cell_index <= append_pending_cell[7:0];
+          entry_value <= append_pending_entry;
         end
       end
-      stage1_index <= link_index[8*b +: 8];
+
+      assign slot_index[i] = cell_index;
+      assign slot_entry[i] = entry_value;
     end
 
     // the forwarding match is taken in the cycle after the macro read, against the buffer as it will stand at the

@@ -1,6 +1,7 @@
 module ibuf_link_ram (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        enable,
   input  logic        write,
@@ -13,10 +14,21 @@ module ibuf_link_ram (
 
   logic        read_capture;
   logic [31:0] macro_read_data;
+  logic        macro_clock;
+  logic        read_clock;
 
-  // the scheduler drives the macro pins directly, so that a head read and the next one can follow two cycles apart
+  // The macro is clocked only in cycles where it is enabled, to save its clock pin power. Its enable comes straight
+  // from the scheduler, so that a head read and the next one can follow two cycles apart, and the gate takes the
+  // same signal.
+  ibuf_clock_gate u_gate_macro (
+    .clk       (core_clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clock)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (core_clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (index),
@@ -34,10 +46,15 @@ module ibuf_link_ram (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (read_capture) begin
-      read_entry <= macro_read_data[19:0];
-    end
+  ibuf_clock_gate u_gate_read (
+    .clk       (core_clk),
+    .enable    (read_capture),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_entry <= macro_read_data[19:0];
   end
 
 endmodule

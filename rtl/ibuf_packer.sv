@@ -44,24 +44,36 @@ module ibuf_packer (
   logic        sof_q;
   logic        eof_q;
   logic        err_q;
+  logic        input_clock;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_q <= 1'b0;
+    end else begin
+      word_q <= word_valid;
+    end
+  end
+
+  ibuf_clock_gate u_gate_input (
+    .clk       (clk),
+    .enable    (rst | word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    if (rst) begin
       data_q <= '0;
       nbytes_q <= 4'd0;
       sof_q <= 1'b0;
       eof_q <= 1'b0;
       err_q <= 1'b0;
     end else begin
-      word_q <= word_valid;
-      if (word_valid) begin
-        data_q <= data;
-        nbytes_q <= nbytes;
-        sof_q <= sof;
-        eof_q <= eof;
-        err_q <= err;
-      end
+      data_q <= data;
+      nbytes_q <= nbytes;
+      sof_q <= sof;
+      eof_q <= eof;
+      err_q <= err;
     end
   end
 

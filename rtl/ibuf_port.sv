@@ -59,6 +59,7 @@ module ibuf_port #(
   ibuf_deskew u_deskew (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .blk_valid       (blk_valid),
     .blk_data        (blk_data),
     .blk_marker      (blk_marker),
@@ -77,6 +78,7 @@ module ibuf_port #(
   ibuf_descramble u_descramble (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .in_valid    (deskew_valid),
     .in_sync     (deskew_sync),
     .in_payload  (deskew_payload),
@@ -90,6 +92,7 @@ module ibuf_port #(
   ibuf_decode u_decode (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .in_valid   (plain_valid),
     .in_sync    (plain_sync),
     .in_payload (plain_payload),
@@ -105,6 +108,7 @@ module ibuf_port #(
   ibuf_fcs u_fcs (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .word_valid (word_valid),
     .data       (word_data),
     .nbytes     (word_nbytes),
@@ -119,6 +123,7 @@ module ibuf_port #(
   ) u_classify (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .max_frame     (max_frame),
     .default_class (default_class),
     .pcp_map       (pcp_map),

@@ -5,6 +5,7 @@ module ibuf_queue
 ) (
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              scan_en,
 
   input  logic              event_valid,
   input  logic              event_dequeue,
@@ -91,15 +92,33 @@ module ibuf_queue
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (admitted & ~event_last) begin
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_open
+    logic       open_clock;
+    logic [9:0] head_cell;
+    logic [9:0] tail_cell;
+    logic [6:0] bytes;
+    logic       pooled;
+
+    ibuf_clock_gate u_gate_open (
+      .clk       (core_clk),
+      .enable    (admitted & ~event_last & (event_port == 2'(p))),
+      .scan_en   (scan_en),
+      .gated_clk (open_clock)
+    );
+
+    always_ff @(posedge open_clock) begin
       if (event_first) begin
-        open_head[event_port] <= event_cell;
+        head_cell <= event_cell;
       end
-      open_tail[event_port] <= event_cell;
-      open_bytes[event_port] <= event_bytes;
-      open_pooled[event_port] <= event_pooled;
+      tail_cell <= event_cell;
+      bytes <= event_bytes;
+      pooled <= event_pooled;
     end
+
+    assign open_head[p] = head_cell;
+    assign open_tail[p] = tail_cell;
+    assign open_bytes[p] = bytes;
+    assign open_pooled[p] = pooled;
   end
 
   // class queues
@@ -152,9 +171,12 @@ module ibuf_queue
 
   for (genvar q = 0; q < 32; q++) begin : g_queue
     if ((q % 8) < NUM_CLASSES) begin : g_used
-      logic here;
-      logic dequeue_here;
-      logic commit_here;
+      logic        here;
+      logic        dequeue_here;
+      logic        commit_here;
+      logic        tail_clock;
+      logic [9:0]  tail_cell;
+      logic [19:0] tail_value;
 
       assign here = event_valid & (event_queue == 5'(q));
       assign dequeue_here = here & event_dequeue;
@@ -178,13 +200,26 @@ module ibuf_queue
         end
       end
 
+      ibuf_clock_gate u_gate_tail (
+        .clk       (core_clk),
+        .enable    (commit_here),
+        .scan_en   (scan_en),
+        .gated_clk (tail_clock)
+      );
+
+      always_ff @(posedge tail_clock) begin
+        tail_cell <= commit_tail;
+        tail_value <= commit_entry;
+      end
+
+      assign tail[q] = tail_cell;
+      assign tail_entry[q] = tail_value;
+
       always_ff @(posedge core_clk) begin
         if (capture[q]) begin
           handoff[q] <= link_head;
         end
         if (commit_here) begin
-          tail[q] <= commit_tail;
-          tail_entry[q] <= commit_entry;
           if (!nonempty[q]) begin
             head[q] <= commit_head;
           end

@@ -110,6 +110,7 @@ module ibuf_regs
   logic [11:0] access_addr;
   logic access_write;
   logic [31:0] access_wdata;
+  logic access_clock;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -119,12 +120,19 @@ module ibuf_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  ibuf_clock_gate u_gate_access (
+    .clk       (core_clk),
+    .enable    (start | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (core_reset) begin
       access_addr <= '0;
       access_write <= 1'b0;
       access_wdata <= '0;
-    end else if (start) begin
+    end else begin
       access_addr <= request_addr;
       access_write <= request_write;
       access_wdata <= request_wdata;
@@ -192,6 +200,7 @@ module ibuf_regs
   logic [1:0] read_port_index;
   logic [2:0] read_class_index;
   logic stage_write;
+  logic decode_clock;
 
   assign stage_write = stage_valid[1] & access_write;
 
@@ -210,7 +219,6 @@ module ibuf_regs
       lane_overflow_clear <= '0;
       stat_read <= 1'b0;
       stat_clear <= 1'b0;
-      stat_addr <= '0;
     end else begin
       write_data <= write_value;
       write_marker <= stage_write & global_hit & (global_word == 4'd1);
@@ -237,14 +245,19 @@ module ibuf_regs
       end
       stat_read <= stage_valid[1] & ~access_write & ((port_hit & (local_word == 3'd5)) | (port_hit & (local_word == 3'd6)) | (class_hit & (local_word == 3'd4)) | (class_hit & (local_word == 3'd5)));
       stat_clear <= stage_write & ((port_hit & (local_word == 3'd6)) | (class_hit & (local_word == 3'd5)));
-      if (stage_valid[1]) begin
-        stat_addr <= access_addr;
-      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  ibuf_clock_gate u_gate_decode (
+    .clk       (core_clk),
+    .enable    (stage_valid[1] | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
     if (core_reset) begin
+      stat_addr <= '0;
       read_global <= 1'b0;
       read_port <= 1'b0;
       read_class <= 1'b0;
@@ -252,7 +265,8 @@ module ibuf_regs
       read_word <= '0;
       read_port_index <= '0;
       read_class_index <= '0;
-    end else if (stage_valid[1]) begin
+    end else begin
+      stat_addr <= access_addr;
       read_global <= global_hit;
       read_port <= port_hit & (local_word < 3'd5);
       read_class <= class_hit & (local_word < 3'd4);
@@ -307,6 +321,14 @@ module ibuf_regs
   // per-port and per-class registers
   logic [10:0] class_read_port [NUM_PORTS];
   logic [23:0] port_read_port [NUM_PORTS];
+  logic first_read_clock;
+
+  ibuf_clock_gate u_gate_first_read (
+    .clk       (core_clk),
+    .enable    (stage_valid[2] | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (first_read_clock)
+  );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic port_clock;
@@ -428,10 +450,10 @@ module ibuf_regs
       endcase
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge first_read_clock) begin
       if (core_reset) begin
         class_read_port[p] <= '0;
-      end else if (stage_valid[2]) begin
+      end else begin
         class_read_port[p] <= class_word;
       end
     end
@@ -457,11 +479,11 @@ module ibuf_regs
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge first_read_clock) begin
     if (core_reset) begin
       global_read_q <= '0;
       port_read_q <= '0;
-    end else if (stage_valid[2]) begin
+    end else begin
       global_read_q <= global_read;
       port_read_q <= port_read_port[read_port_index];
     end
@@ -469,11 +491,19 @@ module ibuf_regs
 
   // read, second stage
   logic [31:0] local_read;
+  logic second_read_clock;
 
-  always_ff @(posedge core_clk) begin
+  ibuf_clock_gate u_gate_second_read (
+    .clk       (core_clk),
+    .enable    (stage_valid[3] | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (second_read_clock)
+  );
+
+  always_ff @(posedge second_read_clock) begin
     if (core_reset) begin
       local_read <= '0;
-    end else if (stage_valid[3]) begin
+    end else begin
       if (read_global) begin
         local_read <= global_read_q;
       end else if (read_port) begin
@@ -487,12 +517,19 @@ module ibuf_regs
   end
 
   // response
+  logic response_clock;
+
+  ibuf_clock_gate u_gate_response (
+    .clk       (core_clk),
+    .enable    (stage_valid[4]),
+    .scan_en   (scan_en),
+    .gated_clk (response_clock)
+  );
+
   // the read data has no reset, so that a core reset just after the acknowledge rises cannot change it
   // while hclk samples it
-  always_ff @(posedge core_clk) begin
-    if (stage_valid[4]) begin
-      response_rdata <= read_stat ? stat_data : local_read;
-    end
+  always_ff @(posedge response_clock) begin
+    response_rdata <= read_stat ? stat_data : local_read;
   end
 
   always_ff @(posedge core_clk) begin

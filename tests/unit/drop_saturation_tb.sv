@@ -37,6 +37,7 @@ module drop_saturation_tb;
   ) dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
     .stall          (1'b0),
     .enqueue_valid  (enqueue_valid),
     .enqueue_port   (enqueue_port),

@@ -1,6 +1,7 @@
 tests/unit/pcs_model.sv
 rtl/ibuf_sync.sv
 rtl/ibuf_sync_reset.sv
+rtl/ibuf_clock_gate.sv
 rtl/ibuf_lane_store.sv
 rtl/ibuf_lane_write.sv
 rtl/ibuf_lane_read.sv

@@ -69,6 +69,7 @@ module tb;
       .rx_rst              (rx_rst[p]),
       .core_clk            (core_clk),
       .core_rst            (core_rst),
+      .scan_en             (1'b0),
       .rx_data             (rx_data[p]),
       .rx_valid            (rx_valid[p]),
       .marker_spacing      (16'(SPACING)),
@@ -88,6 +89,7 @@ module tb;
   ibuf_deskew u_deskew (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (1'b0),
     .blk_valid       (blk_valid),
     .blk_data        (blk_data),
     .blk_marker      (blk_marker),
@@ -106,6 +108,7 @@ module tb;
   ibuf_descramble u_descramble (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (1'b0),
     .in_valid    (deskew_valid),
     .in_sync     (deskew_sync),
     .in_payload  (deskew_payload),

@@ -295,6 +295,7 @@ module tb;
   ibuf_fcs u_fcs_alone (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .word_valid (check_word),
     .data       (check_data),
     .nbytes     (check_nbytes),
