@@ -22,17 +22,47 @@ $mux setPlacementStatus FIRM
 
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. Their clock
 # pins therefore leave the clock nets here and join the register tree once it is built.
+# A macro behind a clock gate of its own keeps its pin on the gate, and the gate's clock pin leaves instead.
+proc macro_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![regexp {^ICG} [[$driver getMaster] getName]]} {
+        return ""
+      }
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && ![[[$load getInst] getMaster] isBlock]} {
+          return ""
+        }
+      }
+      return $driver
+    }
+  }
+  return ""
+}
+
 set ::macro_clock_pins {}
+set ::macro_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net != "NULL" && [regexp {clk$} [[$iterm getMTerm] getName]]} {
-      lappend ::macro_clock_pins [list $inst [[$iterm getMTerm] getName] [$net getName]]
-      $iterm disconnect
+    if {$net == "NULL" || ![regexp {clk$} [[$iterm getMTerm] getName]]} {
+      continue
     }
+    set gate [macro_gate $net]
+    if {$gate ne ""} {
+      set clock_pin [$gate findITerm CLK]
+      if {[$clock_pin getNet] != "NULL"} {
+        lappend ::macro_clock_gates [list $gate [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+      }
+      continue
+    }
+    lappend ::macro_clock_pins [list $inst [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
   }
 }
-puts "clock tree: [llength $::macro_clock_pins] macro clock pins taken off their nets"
+puts "clock tree: [llength $::macro_clock_pins] macro clock pins and [llength $::macro_clock_gates] macro clock gates taken off their nets"

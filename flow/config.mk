@@ -83,6 +83,7 @@ export POST_CTS_TCL = $(IBUF_FLOW)/cts.tcl
 # Hold margin of the repair on global routes. At 10 ps it padded about 1,100 scan hops between flops of one leaf,
 # which the routed repair, at 3 ps, found it did not need.
 export HOLD_SLACK_MARGIN = 5
+export CTS_REPAIR_HOLD ?= 1
 # leaves in each group of the scan restitch, and the farthest branch in um that may feed a macro clock buffer
 export CTS_SCAN_BAND = 4
 export CTS_MACRO_REACH = 40

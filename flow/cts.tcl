@@ -46,35 +46,39 @@ proc tree_nets {root} {
 # 50 ps hold time of its inputs on paths one flop long, where a leaf of its own would have needed thousands of
 # hold buffers.
 set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set macro_lead 40.0
+set ::macro_lead 40.0
 set buffer_delay 25.0
-set wire_delay 0.25
-set count 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst pin root_name
-  if {![info exists branches($root_name)]} {
-    set branches($root_name) [tree_nets [$block findNet $root_name]]
+set gate_delay 30.0
+set ::wire_delay 0.25
+
+# target arrival at a macro clock driver's input under a root, and the root's branches
+proc macro_target {root_name} {
+  set block [ord::get_db_block]
+  if {![info exists ::branches($root_name)]} {
+    set ::branches($root_name) [tree_nets [$block findNet $root_name]]
     set total 0.0
     set leaves 0
-    foreach branch $branches($root_name) {
+    foreach branch $::branches($root_name) {
       if {[lindex $branch 4] > 0} {
         set total [expr {$total + [lindex $branch 3]}]
         incr leaves
       }
     }
-    set targets($root_name) [expr {$total / max(1, $leaves) - $macro_lead}]
+    set ::targets($root_name) [expr {$total / max(1, $leaves) - $::macro_lead}]
   }
-  set target $targets($root_name)
+  return $::targets($root_name)
+}
 
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
-  # branches within 40 um first, so that no stub slows a branch, then within 80 um and so on
+# The branch for a driver of delay DELAY at (x, y): branches within 40 um first, so that no stub slows a branch,
+# then within 80 um and so on.
+proc macro_branch {root_name x y delay what} {
+  set target [macro_target $root_name]
   set best ""
   for {set reach 40.0} {$best eq "" && $reach < 1000.0} {set reach [expr {2 * $reach}]} {
-    foreach branch $branches($root_name) {
+    foreach branch $::branches($root_name) {
       lassign $branch net driver_x driver_y arrival
       set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-      set expected [expr {$arrival + $wire_delay * $distance + $buffer_delay}]
+      set expected [expr {$arrival + $::wire_delay * $distance + $delay}]
       if {$distance <= $reach && ($best eq "" || abs($expected - $target) < abs([lindex $best 1] - $target))} {
         set best [list $net $expected $distance]
       }
@@ -82,18 +86,28 @@ foreach entry $::macro_clock_pins {
   }
   # a branch further out, up to CTS_MACRO_REACH, where the nearest ones miss the target by more than 15 ps
   if {$best ne "" && abs([lindex $best 1] - $target) > 15.0} {
-    foreach branch $branches($root_name) {
+    foreach branch $::branches($root_name) {
       lassign $branch net driver_x driver_y arrival
       set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-      set expected [expr {$arrival + $wire_delay * $distance + $buffer_delay}]
+      set expected [expr {$arrival + $::wire_delay * $distance + $delay}]
       if {$distance <= $::env(CTS_MACRO_REACH) && abs($expected - $target) < abs([lindex $best 1] - $target)} {
         set best [list $net $expected $distance]
       }
     }
   }
   if {$best eq ""} {
-    utl::error FLW 920 "no branch of the tree under $root_name for [$inst getName]/$pin"
+    utl::error FLW 920 "no branch of the tree under $root_name for $what"
   }
+  return [list {*}$best $target]
+}
+
+set count 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst pin root_name
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  set best [macro_branch $root_name $x $y $buffer_delay "[$inst getName]/$pin"]
+  set target [lindex $best 3]
 
   # the buffer stands just outside the macro's halo, level with the pin
   set box [$inst getBBox]
@@ -109,6 +123,38 @@ foreach entry $::macro_clock_pins {
   puts [format "clock tree: %s/%s from %s, expected at %.1f ps for %.1f, %.1f um away" [$inst getName] $pin \
           [[lindex $best 0] getName] [lindex $best 1] $target [lindex $best 2]]
   incr count
+}
+
+# A macro clock gate stands where a buffer would, beside its macros' clock pins (between them for a bank's two
+# macros, whose pins face one channel), and takes its clock from a branch chosen the same way. It is sized for
+# the pins and the wire that it drives.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+foreach entry $::macro_clock_gates {
+  lassign $entry gate root_name
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      set macro [$iterm getInst]
+    }
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set best [macro_branch $root_name $x $y $gate_delay [$gate getName]]
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect [lindex $best 0]
+  if {[llength $xs] == 1} {
+    set box [$macro getBBox]
+    set outside [ord::microns_to_dbu 1.62]
+    set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? $x - $outside - [$gate_master getWidth] : $x + $outside}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "clock tree: gate %s from %s, expected at %.1f ps for %.1f, %.1f um away" [$gate getName] \
+          [[lindex $best 0] getName] [lindex $best 1] [lindex $best 3] [lindex $best 2]]
 }
 detailed_placement
 
@@ -136,8 +182,12 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 # Hold is repaired here without margin, which the repair on global routes adds where the wires are nearer
-# their final form.
-repair_timing_helper -hold_margin 0
+# their final form. CTS_REPAIR_HOLD = 0 leaves hold to the repairs on global and routed wires.
+if {$::env(CTS_REPAIR_HOLD)} {
+  repair_timing_helper -hold_margin 0
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
