@@ -81,14 +81,25 @@ set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set target [expr {$median + $late_allowance}]
 set tap_branches [tree_nets $mux_net]
 
+# A gate whose registers all come out early by more than the allowance is fed from a later branch the same way,
+# aiming its mean at the median, since the tree builder balances gated branches against free ones only coarsely.
 set moved 0
 foreach gate $gates {
   set latest [tcl::mathfunc::max {*}$gated($gate)]
-  if {$latest <= $target} {
+  set total 0.0
+  foreach arrival $gated($gate) {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $gated($gate)]}]
+  set clock_pin "[$gate getName]/CLK"
+  set now [pin_arrival $clock_pin]
+  if {$latest > $target} {
+    set wanted [expr {$now - ($latest - $median)}]
+  } elseif {$latest < $median - $late_allowance} {
+    set wanted [expr {$now + ($median - $mean)}]
+  } else {
     continue
   }
-  set clock_pin "[$gate getName]/CLK"
-  set wanted [expr {[pin_arrival $clock_pin] - ($latest - $median)}]
   lassign [[$gate findITerm CLK] getAvgXY] found x y
   set best ""
   for {set reach 40.0} {$best eq "" && $reach < 1000.0} {set reach [expr {2 * $reach}]} {
@@ -101,14 +112,14 @@ foreach gate $gates {
       }
     }
   }
-  if {$best eq "" || [lindex $best 1] >= [pin_arrival $clock_pin]} {
+  if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($now - $wanted)} {
     continue
   }
   set iterm [$gate findITerm CLK]
   $iterm disconnect
   $iterm connect [lindex $best 0]
-  puts [format "clock tree: gate %s latest at %.1f ps against a median of %.1f, fed from %s, expected at %.1f for %.1f" \
-          [$gate getName] $latest $median [[lindex $best 0] getName] [lindex $best 1] $wanted]
+  puts [format "clock tree: gate %s from %.1f to %.1f ps of registers against a median of %.1f, fed from %s, expected at %.1f for %.1f" \
+          [$gate getName] [tcl::mathfunc::min {*}$gated($gate)] $latest $median [[lindex $best 0] getName] [lindex $best 1] $wanted]
   incr moved
 }
 puts "clock tree: $moved of [llength $gates] core clock gates fed from earlier branches"

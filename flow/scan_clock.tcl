@@ -37,11 +37,12 @@ while {[llength $front] > 0} {
       set inst [$iterm getInst]
       if {[regexp {(clock|hclk)_mux\.u_mux$} [$inst getName]]} {
         lappend mux_pins [list $inst [[$iterm getMTerm] getName]]
-      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        # placement's setup repair may put pairs of inverters here, which go with the buffers
         lappend old_buffers $inst
         lappend next [[$inst findITerm Y] getNet]
       } else {
-        utl::error FLW 931 "scan_clk reaches [$inst getName], which is neither a buffer nor a clock mux"
+        utl::error FLW 931 "scan_clk reaches [$inst getName], which is neither a buffer, an inverter nor a clock mux"
       }
     }
   }

@@ -17,16 +17,18 @@ set_propagated_clock [all_clocks]
 
 # The legs were kept from repair by dont_touch, which would also stop the trims here, so it is lifted until the
 # end of this step.
-set held {}
+# They are kept by name, since a trim of an earlier pass may be taken out here.
+set held_insts {}
+set held_nets {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
-    lappend held $inst
+    lappend held_insts [$inst getName]
     $inst setDoNotTouch 0
   }
 }
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
-    lappend held $net
+    lappend held_nets [$net getName]
     $net setDoNotTouch 0
   }
 }
@@ -200,8 +202,17 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-foreach object $held {
-  $object setDoNotTouch 1
+foreach name $held_insts {
+  set inst [$block findInst $name]
+  if {$inst != "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net != "NULL"} {
+    $net setDoNotTouch 1
+  }
 }
 foreach inst [$block getInsts] {
   if {[string match scan_trim_* [$inst getName]]} {

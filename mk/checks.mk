@@ -50,8 +50,8 @@ layout_session = CHECK_LEFS="$(check_lefs)" CHECK_LIBS="$(call check_libs,$(call
 .PHONY: own-checks check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift check-cases \
   check-loss-watch check-drop-saturation
 
-own_checks = check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift handoff-check \
-  check-loss-watch check-drop-saturation
+own_checks = check-clock-tree check-gray check-latency check-vt-share check-leakage check-xcheck check-scan-shift \
+  handoff-check check-loss-watch check-drop-saturation
 
 # every check runs, and the first miss does not hide the others
 own-checks:
@@ -88,6 +88,13 @@ check-gray:
 check-vt-share:
 	@mkdir -p $(CHECK_BUILD)
 	python3 scripts/vt_share.py $(CHECK_DEF) --limit $(SLVT_LIMIT_PCT) --report $(CHECK_BUILD)/vt_share.rpt
+
+# leakage by threshold flavour at SS and TT, and the SLVT share by count and area
+check-leakage:
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_LIBS_SS="$(call check_libs,SS)" \
+	  CHECK_LIBS_TT="$(call check_libs,TT)" CHECK_REPORT=$(CHECK_BUILD)/leakage_by_vt.rpt \
+	  timeout $(CHECK_SECONDS) $(CHECK_SESSION) scripts/leakage_by_vt.tcl
 
 check-latency:
 	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) scripts/latency.sh $(CHECK_BUILD)/latency
@@ -133,6 +140,7 @@ check-cases:
 	sed -f tests/cases/drop_saturation_wrap.sed rtl/ibuf_admit.sv > $(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv; \
 	sed 's#^.*/ibuf_admit.sv$$#$(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv#' $(CHECK_RTL_LIST) > $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f; \
 	$(call expect_miss,drop_saturation_wrap,SIMULATE=$(SIMULATE) scripts/drop_saturation.sh $(CHECK_BUILD)/cases/drop_saturation $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f); \
+	$(call expect_refusal,leakage_fill_only,CHECK_LEFS="$(check_lefs)" CHECK_DEF=tests/cases/leakage_fill_only.def CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LIBS_TT="$(call check_libs,TT)" CHECK_REPORT=$(CHECK_BUILD)/cases/leakage_fill_only.rpt $(CHECK_SESSION) scripts/leakage_by_vt.tcl); \
 	$(call expect_miss,spare_untied_input,python3 scripts/spare_list.py tests/cases/spare_untied_input.def --lef $(check_lefs)); \
 	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
 	exit $$failed

@@ -64,7 +64,7 @@ start_stamp := $(ECO_START_STAMP)
 $(eco_stamps)/cones.sum: $(eco_netlist) $(start_results)/6_final.def FORCE
 	$(call content_stamp,$@,$(eco_stamps)/synth.sum $(start_stamp) flow/eco_cones.py,)
 
-eco_lefs = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+eco_lefs = $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 eco_liberty = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO OA SIMPLE INVBUF, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))

@@ -27,10 +27,11 @@ endef
 
 config_names := $(shell sed -n 's/^\(override \)\{0,1\}export \([A-Za-z0-9_]*\).*/\2/p' flow/config.mk | sort -u)
 synth_names := DESIGN_NAME ASAP7_USE_VT MACROS DONT_USE_CELLS SYNTH_%
-place_names := PLACE_% GPL_% CELL_PAD_% DETAIL_PLACEMENT_ARGS ENABLE_DPO DPO_% %_GLOBAL_PLACE_TCL %_RESIZE_TCL %_DETAIL_PLACE_TCL SCAN_CHAIN% SPARE_%
+place_names := PLACE_% GPL_% CELL_PAD_% DETAIL_PLACEMENT_ARGS ENABLE_DPO DPO_% %_GLOBAL_PLACE_TCL %_RESIZE_TCL %_DETAIL_PLACE_TCL SCAN_CHAIN% SPARE_% \
+  SETUP_SLACK_MARGIN
 cts_names := CTS_% %_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_CLK_ROUTING_LAYER
 grt_names := %_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR SCAN_CLOCK_LEAD
-droute_names := %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_%
+droute_names := %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_% VT_SWAP_% ROUTED_SETUP_MARGIN
 fill_names := FILL_CELLS %_FILLCELL_TCL
 finish_names := %_FINAL_REPORT_TCL %_DENSITY_FILL_TCL USE_FILL GDS_%
 later_names := $(cts_names) $(grt_names) $(droute_names) $(fill_names) $(finish_names)
@@ -48,7 +49,7 @@ $(netlist): $(stamps)/synth.sum
 	@mkdir -p $(synth_dir)
 	@echo "synthesis of $(DESIGN_NAME) into $@"
 	@DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(synth_dir) \
-	  SYNTH_THREADS=$(THREADS) SYNTH_VT="$(ASAP7_USE_VT)" SYNTH_MACROS="$(MACROS)" \
+	  SYNTH_THREADS=$(THREADS) SYNTH_VT="$(filter-out RVT,$(ASAP7_USE_VT))" SYNTH_MACROS="$(MACROS)" \
 	  SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FILE) SYNTH_STAGES=$(synth_dir)/stages \
 	  $(call synth_command,$(synth_dir)/synth) > $(synth_dir)/synth.log 2>&1 \
 	  || { tail -n 40 $(synth_dir)/synth.log; exit 1; }
@@ -98,7 +99,7 @@ check-floorplan: $(results)/3_place.odb
 
 # clock tree with timing repair, then the scan clock legs timed in shift mode
 $(stamps)/cts.sum: $(stamps)/place.sum FORCE
-	$(call content_stamp,$@,$(stamps)/place.sum flow/clock_prepare.tcl flow/cts.tcl flow/gate_taps.tcl flow/scan_restitch.tcl flow/scan_clock.tcl \
+	$(call content_stamp,$@,$(stamps)/place.sum flow/clock_prepare.tcl flow/cts.tcl flow/clock_nets.tcl flow/gate_taps.tcl flow/scan_restitch.tcl flow/scan_clock.tcl \
 	  flow/scan_clock_trim.tcl flow/constraints.tcl constraints/shift.sdc,$(call settings,$(cts_names)))
 
 $(results)/4_cts.odb: $(stamps)/cts.sum | $(results)/3_place.odb
@@ -117,7 +118,7 @@ $(results)/5_1_grt.odb: $(stamps)/grt.sum | $(results)/4_cts.odb
 	  TRIM_INPUT=5_1_grt.odb TRIM_OUTPUT=5_1_grt.odb
 
 $(stamps)/droute.sum: $(stamps)/grt.sum FORCE
-	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks),$(call settings,$(droute_names)) $(pnr_variables))
+	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks) flow/vt_swap.tcl,$(call settings,$(droute_names)) $(pnr_variables))
 
 $(results)/5_2_route.odb: $(stamps)/droute.sum | $(results)/5_1_grt.odb
 	$(orfs) do-5_2_route
