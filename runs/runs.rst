@@ -8,7 +8,9 @@ slow corner for setup and at the fast corner for hold. Up to the clock tree it i
 routed runs on extracted wires, both corners annotated. From r12 on, slack is the sign-off command's over both modes, except r14 to r17, whose slack is the layout session's, and r19
 and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1.1 on r18's database; e1 and e2
 give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Runs e6 to e9 are the ECO of
-release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack. Overflow is the global router's last count of tracks over
+release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack.
+Runs n1 to n9 are release 2.0's new build of release 1.2's RTL with its clock gates, with the slack of the flow's
+final report and, where given, the sign-off command's hold. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -313,6 +315,87 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 48,286 (69%)
      - *ECO runs e6 to e9*, each new flop beside the register whose leaf it joins, 65.9 ps; release 1.2, release run s5
+   * - n1
+     - GDS
+     - +22.7
+     - 0
+     - 
+     - 1,426
+     - 0
+     - 47,673 (68%)
+     - *Release 2.0's build*, release 1.0's flow on the gated RTL, 15,871 hold buffers
+   * - n2
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Release 2.0's build*, no hold repair at the tree, stopped at the scan clock trim
+   * - n3
+     - GDS
+     - +16.4
+     - 0
+     - 
+     - 1,387
+     - 0
+     - 47,096 (68%)
+     - *Release 2.0's build*, no repair before routing, 10,432 hold buffers
+   * - n4
+     - GDS
+     - +27.9
+     - 0
+     - +2.3
+     - 2,688
+     - 0
+     - 46,981 (67%)
+     - *Release 2.0's build*, hold once after routing, setup to 45 ps, threshold swap; sign-off +36.5 ps, 106.8 mW
+   * - n5
+     - GDS
+     - +24.4
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.0's build*, setup repair leaves the tree, early gates fed later
+   * - n6
+     - GDS
+     - +28.0
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.0's build*, gate taps again on global routes, taken back
+   * - n7
+     - GDS
+     - +28.0
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.0's build*, late gate taps on global routes, taken back
+   * - n8
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Release 2.0's build*, no threshold swaps before routing, stopped at the tree
+   * - n9
+     - GDS
+     - +25.3
+     - 0
+     - 
+     - 2,937
+     - 0
+     - 47,033 (67%)
+     - *Release 2.0's build*, tree without BUFx6f, constant nets back to LVT; whole run w1
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -422,6 +505,42 @@ latest register arrival, in ps; limits 60 and 380):
      - 51.8
      - 352.2
      - 20.9 at most
+   * - n3
+     - 65.8
+     - 375.8
+     - 67.8
+     - 381.3
+     - 
+   * - n4
+     - 80.2
+     - 409.6
+     - 80.2
+     - 412.8
+     - 
+   * - n5
+     - 53.0
+     - 386.2
+     - 53.0
+     - 388.5
+     - 
+   * - n6
+     - 150.2
+     - 467.8
+     - 150.2
+     - 470.7
+     - 
+   * - n7
+     - 79.5
+     - 402.6
+     - 79.5
+     - 404.7
+     - 
+   * - n9
+     - 67.9
+     - 380.2
+     - 67.9
+     - 382.5
+     - 
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the

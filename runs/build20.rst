@@ -1,0 +1,139 @@
+==========================================
+Release 2.0's build: hold, tree and swaps
+==========================================
+
+Release 2.0 is a new build of release 1.2's RTL with the clock gates of the power analysis
+(runs/power_analysis.rst), the free register policy in synthesis and spare cells, at release 1.0's die. Its runs
+are n1 to n9, each a full flow from synthesis at eight threads. Slack is the flow's final report at the slow
+corner unless a row says sign-off, skew and insertion are those of ``make check-clock-tree`` at SS in the
+functional mode, and hold buffers count the cells named ``hold*``.
+
+Hold repair
+===========
+
+With the flow of release 1.0, n1 put in 15,871 hold buffers: 5,064 at the tree on placement estimates, 8,980 on
+global routes and 1,703 on extracted wires. Two thirds of r18's buffers were not needed on its routed wires
+(``make hold-need``, runs/power_analysis.rst), and on n1 the surplus also sat on setup paths. n1's worst setup
+path, into the queue head register, carried four hold buffers (111 ps) between the enable mux and its driver,
+and its launch clock came 42 ps after the capture clock::
+
+     7    5.30   57.80   25.60  805.96 v _150998_/Y (OAI21x1_ASAP7_75t_SL)
+     1    0.78   12.15   35.15  841.11 v hold20421/Y (BUFx2_ASAP7_75t_L)
+     1    0.58    8.93   22.02  863.13 v hold25573/Y (BUFx2_ASAP7_75t_L)
+     2    1.12   10.92   22.43  885.56 v hold20422/Y (BUFx2_ASAP7_75t_L)
+     1    0.67   16.06   35.16  920.72 v _152087_/Y (AO32x1_ASAP7_75t_L)
+     1    0.69   12.89   31.52  952.24 v hold27574/Y (BUFx4_ASAP7_75t_L)
+                                 22.71   slack (MET)
+
+Without the tree's hold repair (n2) the repair on global routes alone put in 14,081 buffers for 4,587 endpoints,
+worst -72.9 ps at the lane inputs in shift mode, so the estimate on global routes is as pessimistic as the tree's.
+With no hold repair before routing (n3) the routed repair found 4,206 endpoints and put in 10,222 buffers, and the
+layout held 10,432 hold buffers and 113,669 cells against n1's 15,871 and 119,196. n3 had also dropped the setup
+repair on global routes, and its setup came out at +16.4 ps. From n4 on, hold is repaired once, on extracted wires
+after routing at 3 ps, and the global-route stage keeps its setup repair with a hold margin of -1 ns, which pads
+no endpoint.
+
+Setup margin and the threshold swap
+===================================
+
+The threshold swap after routing gives slack for leakage, so setup is repaired to 45 ps before it
+(SETUP_SLACK_MARGIN, and the routed repair's setup margin), and the swap keeps 35 ps. On n4 the swap kept 35.0 ps
+in its own session and the final report read +27.9 ps; sign-off read +36.5 ps at SS.
+
+The repair's last gasp moves register clocks to close near misses, and with the margin of 45 ps it took core_clk
+skew from 65.8 ps (n3) to 80.2 ps and insertion to 409.6 ps (n4). From n5 the setup repair leaves the clock tree
+alone (SKIP_LAST_GASP).
+
+The repair's own threshold swaps use RVT from placement on, although RVT is kept from buffering and sizing. On the
+test controls, which case analysis holds constant in both modes, the flow's timer sees no slew, and n4's sign-off
+found 66 pins over the 320 ps limit, up to 457 ps, behind an RVT INVx1 on test_mode and on the scan enables. The
+swap after routing now sets every driver of a constant net back to LVT and leaves it there. A run that barred the
+repair's swaps instead (n8, SKIP_VT_SWAP) stopped at the tree, where the scan restitch met a clock inverter that
+repair had put on a chain and the setup repair found no buffer for hold, and was taken back.
+
+Clock tree
+==========
+
+The new RTL has 314 gates on the core tree against 120. The tree builder balances gated branches against free ones
+coarsely, and after routing some gated branches came out early and some late. flow/gate_taps.tcl fed only late
+gates from earlier branches. From n5 it also feeds a gate whose registers all come out more than 8 ps early from a
+later branch, aiming its mean at the median. Setting the taps again on global routes (n6 both ways, n7 late gates
+only) was tried and taken back: gates moved to branches far away came out much later than their estimate.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers
+     - Placed cells
+     - Setup (ps)
+     - Skew / insertion (ps)
+   * - n1
+     - release 1.0's flow on the new RTL
+     - 15,871
+     - 119,196
+     - +22.7
+     -
+   * - n2
+     - no hold repair at the tree
+     - 14,081 on global routes
+     -
+     -
+     - stopped at the scan clock trim on global routes, which restored dont_touch on a trim it had taken out (fixed)
+   * - n3
+     - no repair before routing at all
+     - 10,432
+     - 113,669
+     - +16.4
+     - 65.8 / 375.8
+   * - n4
+     - setup repair on global routes, hold once after routing, setup margin 45 ps, threshold swap
+     - 8,948
+     - 113,146
+     - +27.9 (sign-off +36.5)
+     - 80.2 / 409.6
+   * - n5
+     - setup repair leaves the tree, early gates fed later
+     - 9,175 routed
+     -
+     - +24.4
+     - 53.0 / 386.2
+   * - n6
+     - taps set again on global routes, both ways
+     -
+     -
+     - +28.0
+     - 150.2 / 467.8
+   * - n7
+     - taps set again on global routes, late gates only
+     -
+     -
+     - +28.0
+     - 79.5 / 402.6
+   * - n8
+     - no threshold swaps before routing, clock inverters barred
+     -
+     -
+     -
+     - stopped at the tree
+   * - n9
+     - tree without BUFx6f, drivers of constant nets back to LVT
+     - 9,164 routed
+     - 113,161
+     - +25.3
+     - 67.9 / 380.2
+
+On n9 the registers of core_clk lie between 322 and 359 ps for 98% of them at SS, and the limits are missed by a
+few gated groups after routing: lane 12's slot 0 gate (57 registers) and five packer words late, the packer input
+gate of port 3 and bank 2's write data gate early. The router's own evening of the tree judges all clock sinks,
+the macros' gated pins among them, which are meant to come early, and it kept no round that helped core_clk. The
+skew and insertion of core_clk and scan_clk stand in signoff/pending with these figures. Each change to the tree
+reshuffled which groups came out early or late, so a layout is not chosen by that figure alone: n9 is the layout
+of the whole sign-off run w1.
+
+Not run or not checked: a hold buffer table by class (``make hold-buffers``) on the new build, and the flow's
+runs at other thread counts.
