@@ -11,9 +11,9 @@ platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 top=dalkeith_ibuf
 macros="fakeram7_256x256 fakeram7_256x32 fakeregfile_64x64"
 
-# slow libraries of both thresholds, macros last
+# slow libraries of the three thresholds, macros last
 libraries=""
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
     for group in AO INVBUF OA SEQ SIMPLE; do
         libraries="$libraries $(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*)"
     done
