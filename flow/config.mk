@@ -58,6 +58,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYERS_SIDES = M4 M6
 export PIN_LAYERS_SOUTH = M5
+# release 1.0's pins, for the drop-in
+export PIN_PLACEMENT = $(IBUF_FLOW)/pins_release10.txt
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -56,3 +56,25 @@ pin_region [port_names h*] bottom [expr {$middle + 4.0}] [expr {$middle + 74.0}]
 
 place_pins -hor_layers $::env(PIN_LAYERS_SIDES) -ver_layers $::env(PIN_LAYERS_SOUTH) -min_distance 2 -min_distance_in_tracks \
   -exclude top:*
+
+# A release that the chip takes as a drop-in keeps release 1.0's pins (PIN_PLACEMENT, a list of each pin's layer
+# and rectangle written from that release's abstract), since the placer above puts them by the netlist.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  set placement [open $::env(PIN_PLACEMENT)]
+  set placed 0
+  while {[gets $placement line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] == "NULL"} {
+      utl::error FLW 905 "$::env(PIN_PLACEMENT) names $name, which is not a port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $placement
+  puts "pins: $placed pins placed as $::env(PIN_PLACEMENT) gives"
+}
+

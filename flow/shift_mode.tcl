@@ -11,6 +11,7 @@ read_sdc -mode shift $::env(IBUF_SHIFT_SDC)
 
 # The lane input registers, which the tester's inputs reach against the mean scan_clk arrival, came out up to
 # 10 ps short of hold in sign-off where this repair had met them with 3 ps to spare. The repair therefore gives
-# their clock 20 ps more hold uncertainty than the constraints.
-set_clock_uncertainty -hold 28 [get_pins {g_lane*.u_lane.u_write.rx_*_q*/CLK}]
+# their clock 20 ps more hold uncertainty than the constraints, and so to the registers of the bus slave's inputs,
+# which sign-off found 0.7 ps short on n9 where the repair had left 3 ps.
+set_clock_uncertainty -hold 28 [get_pins {g_lane*.u_lane.u_write.rx_*_q*/CLK u_ahb.request_*/CLK}]
 set_mode func

@@ -307,34 +307,11 @@ foreach inst [get_cells *] {
   if {[dict exists $clock_cells $name]} {
     continue
   }
-  set db_inst [sta::sta_to_db_inst $inst]
-  # Drivers of the nets that case analysis holds constant (the test controls) go back to LVT and stay there: the
-  # timer gives those nets no slew, and sign-off holds them to the slew limit, which the repair's earlier swaps to
-  # RVT broke by up to 137 ps.
-  set constant 0
-  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
-    if {[sta::pin_sim_logic_value $pin] ne "X"} {
-      set constant 1
-    }
-  }
-  if {$constant} {
-    if {[regexp {^(.*_ASAP7_75t_)R$} $master_name -> stem]} {
-      set lvt [[ord::get_db] findMaster ${stem}L]
-      if {$lvt ne "NULL"} {
-        $db_inst swapMaster $lvt
-        incr constant_drivers
-      }
-    }
-    continue
-  }
-  if {![dict exists $targets $master_name]} {
-    continue
-  }
   if {[get_property $inst is_clock_gate] || [get_property $inst is_macro] || [get_property $inst is_memory]} {
     continue
   }
   set db_inst [sta::sta_to_db_inst $inst]
-  if {[$db_inst isDoNotTouch]} {
+  if {[$db_inst isDoNotTouch] || [string match TIE* $master_name]} {
     continue
   }
   set kept 0
@@ -344,6 +321,28 @@ foreach inst [get_cells *] {
     }
   }
   if {$kept} {
+    continue
+  }
+  # Drivers of the nets that case analysis holds constant (the test controls) go to SLVT and stay there: the
+  # timer gives those nets no slew, and sign-off holds them to the slew limit, which the repair's earlier swaps to
+  # RVT broke by up to 137 ps and LVT still by 1.4 ps. They do not switch, so only their leakage rises.
+  set constant 0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    if {[sta::pin_sim_logic_value $pin] ne "X"} {
+      set constant 1
+    }
+  }
+  if {$constant} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem]} {
+      set fast [[ord::get_db] findMaster ${stem}SL]
+      if {$fast ne "NULL"} {
+        $db_inst swapMaster $fast
+        incr constant_drivers
+      }
+    }
+    continue
+  }
+  if {![dict exists $targets $master_name]} {
     continue
   }
   # the slack of a cell is that of its data pins, inputs too, for the setup time of a flop
@@ -437,7 +436,7 @@ set summary_after [vt_swap::summary $scenes]
 
 set lines [list "Threshold swap after routing, setup margin [dict get $margins max] ps,\
                  hold margin [dict get $margins min] ps" ""]
-lappend lines "[llength $candidates] cells could swap. Names kept: $keep. Drivers of constant nets set back to LVT: $constant_drivers." ""
+lappend lines "[llength $candidates] cells could swap. Names kept: $keep. Drivers of constant nets set to SLVT: $constant_drivers." ""
 lappend lines "| swap    | cells |"
 dict for {key count} $counts {
   lappend lines [format "| %-7s | %5d |" $key $count]

@@ -59,7 +59,7 @@ $(netlist): $(stamps)/synth.sum
 synth: $(netlist)
 
 # floorplan with netlist import, outline, pins, scan flops, macros, taps and grid
-floorplan_hooks := $(wildcard flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl)
+floorplan_hooks := $(wildcard flow/floorplan.tcl flow/pins.tcl flow/pins_release10.txt flow/scan.tcl flow/macros.tcl flow/pdn.tcl)
 
 $(stamps)/floorplan.sum: $(netlist) FORCE
 	$(call content_stamp,$@,$(stamps)/synth.sum $(netlist) $(SDC_FILE) $(floorplan_hooks),$(call settings,$(floorplan_names)))

@@ -203,6 +203,29 @@ not found. It stays a survivor and a listed weakness of the bench.
 The check thus passes at its bar with no margin. A change of the draw, from any change of the RTL, can move it
 either way.
 
+Release 2.0
+===========
+
+Release 2.0's RTL adds the clock gates of the power analysis, and the draw moved with it. The mutant check on the
+gated RTL (``signoff run signoff/dalkeith_ibuf.toml --only mutants``, the same draw in the whole run w1) caught 25
+of 30 mutants and 18 of 20 control mutants, one short of the bar of 26. The item stands in signoff/pending. Draw 7,
+a clock gate's test enable, was set aside by the check's rule.
+
+* Draws 0 (bank_pointer[0] of the write bus stuck at 0), 6 (a queue's capture term stuck at 1, release 1.2's draw
+  7) and 20 (the scan clock mux) survive as in release 1.2, and 102 and 109 among the control mutants are release
+  1.2's 100 and 106.
+* Draw 3 inverts a bit of the FREE constant in the packer's entry reset. It changes only pins of an idle RAM, and
+  release 1.2's check set it aside by that rule. On the larger design the analysis behind the rule did not end
+  within its fixed time of 39 CPU seconds, which the configuration's patience does not lengthen (tried at 5), so
+  the mutant stays a survivor.
+* Draw 30 holds take_chain of slot 7 of bank 3's link write buffer at 1, in the gated slot registers that release
+  2.0 added. The slot then loads on every cycle. No run of the bench fills a bank's link write buffer beyond two
+  slots (slots 2 to 14 are never written in the workload run), so the slot's content is never read. A run that
+  keeps a bank's link writes waiting for more than two slots would catch it. The bench is locked for this release,
+  so that run is not added, and the survivor is a listed weakness of the bench.
+
+The design and the draw stay as they are.
+
 Bench run time
 ==============
 

@@ -92,6 +92,21 @@ def write_pins(macros, path, title):
         handle.write("\n".join(lines) + "\n")
 
 
+def write_placement(macros, path, title):
+    lines = [f"# {title}"]
+    for name in sorted(macros):
+        for pin_name in sorted(macros[name]["pins"]):
+            pin = macros[name]["pins"][pin_name]
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if len(pin["shapes"]) != 1 or not pin["shapes"][0][1].startswith("RECT"):
+                cannot_run(f"pin {pin_name} has not one rectangle")
+            layer, shape = pin["shapes"][0]
+            lines.append(f"{pin_name} {layer} {' '.join(shape.split()[1:5])}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def read_pins(path):
     """A pin list as written by write_pins, in the form that the comparison takes: digests stand for shapes."""
     try:
@@ -133,10 +148,15 @@ def main():
     parser.add_argument("after", nargs="?")
     parser.add_argument("--report")
     parser.add_argument("--write-pins", metavar="FILE", help="write the pin list of the first abstract and stop")
+    parser.add_argument("--write-placement", metavar="FILE",
+                        help="write each pin's layer and rectangle of the first abstract, for the floorplan, and stop")
     parser.add_argument("--title", default="pin list of a LEF abstract, written by scripts/lef_compare.py --write-pins")
     arguments = parser.parse_args()
     if arguments.write_pins:
         write_pins(read_lef(arguments.before), arguments.write_pins, arguments.title)
+        return
+    if arguments.write_placement:
+        write_placement(read_lef(arguments.before), arguments.write_placement, arguments.title)
         return
     if not arguments.after or not arguments.report:
         cannot_run("give two abstracts and --report")
