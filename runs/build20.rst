@@ -127,13 +127,21 @@ Runs
      - +25.3
      - 67.9 / 380.2
 
+   * - n10
+     - release 1.0's pins, constant-net drivers in SLVT, more hold uncertainty at the bus slave's inputs in shift
+     - 9,745
+     - 113,759
+     - +35.0
+     - 82.2 / 389.2
+
 On n9 the registers of core_clk lie between 322 and 359 ps for 98% of them at SS, and the limits are missed by a
 few gated groups after routing: lane 12's slot 0 gate (57 registers) and five packer words late, the packer input
 gate of port 3 and bank 2's write data gate early. The router's own evening of the tree judges all clock sinks,
 the macros' gated pins among them, which are meant to come early, and it kept no round that helped core_clk. The
 skew and insertion of core_clk and scan_clk stand in signoff/pending with these figures. Each change to the tree
-reshuffled which groups came out early or late, so a layout is not chosen by that figure alone: n9 is the layout
-of the whole sign-off run w1.
+reshuffled which groups came out early or late. n10, with release 1.0's pins fixed for the drop-in, missed by more
+(82.2 ps and 389.2 ps) and is the layout of the whole sign-off run w2. The whole run w1 on n9 was stopped once the
+pins had to move; its finished checks found the slew and hold misses that n10 mends.
 
 Not run or not checked: a hold buffer table by class (``make hold-buffers``) on the new build, and the flow's
 runs at other thread counts.

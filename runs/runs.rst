@@ -396,6 +396,15 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 47,033 (67%)
      - *Release 2.0's build*, tree without BUFx6f, constant nets back to LVT; whole run w1
+   * - n10
+     - GDS
+     - +35.0
+     - 0
+     - 
+     - 1,402
+     - 0
+     - 47,089 (68%)
+     - *Release 2.0's build*, release 1.0's pins, constant-net drivers in SLVT; whole run w2
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -541,6 +550,12 @@ latest register arrival, in ps; limits 60 and 380):
      - 67.9
      - 382.5
      - 
+   * - n10
+     - 82.2
+     - 389.2
+     - 82.2
+     - 386.7
+     - 11.1 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
