@@ -6,6 +6,7 @@ The architecture was reviewed before design work by working concrete cases throu
 case, its severity, the fix or the reason for none, and the test or run that covers it. DR-17 to DR-20 come from a
 second review of the revised design, and DR-21 to DR-24 from the review of the release 1.1 change, which worked
 directed cases on the packers and the cell buffer under a waiting write bus. DR-21 to DR-23 are fixed in release 1.2.
+DR-25 and DR-26 were found in the work on release 2.0, by its mutant draw and its clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +190,19 @@ directed cases on the packers and the cell buffer under a waiting write bus. DR-
      - minor
      - The interface states the balance less such cut frames.
      - admission run (cut frames leave with TUSER at the predicted length and are counted)
+   * - DR-25
+     - No run of the bench fills a bank's link write buffer beyond two slots, so slots 2 to 14 are never written in
+       the workload run, and a fault that only those slots hold (release 2.0's mutant draw 30, take_chain of a slot
+       stuck at 1) reaches no pin.
+     - minor
+     - None in release 2.0, whose bench is locked. A run that keeps a bank's link writes waiting for more than two
+       slots is needed at the next change of the bench.
+     - mutant draw 30 survives (runs/mutant_survivors.rst, release 2.0); the mutant bar is listed as pending
+   * - DR-26
+     - With 314 clock gates on the core tree, a few gated branches come out up to 50 ps early or late after routing,
+       and core_clk misses its skew (60 ps) and insertion (380 ps) limits.
+     - moderate
+     - Gate taps both ways on the tree's estimate and a tree without its weakest buffer narrowed the spread of 98% of
+       the registers to 37 ps on n9, but the outliers remain. Open, listed as pending with the figures of layout n10.
+     - ``make check-clock-tree`` (runs/build20.rst)
+
