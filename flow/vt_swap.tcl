@@ -311,10 +311,7 @@ foreach inst [get_cells *] {
     continue
   }
   set db_inst [sta::sta_to_db_inst $inst]
-  if {[$db_inst isDoNotTouch] || [string match TIE* $master_name]} {
-    continue
-  }
-  set kept 0
+  set kept [string match TIE* $master_name]
   foreach pattern $keep {
     if {[string match $pattern $name]} {
       set kept 1
@@ -325,7 +322,8 @@ foreach inst [get_cells *] {
   }
   # Drivers of the nets that case analysis holds constant (the test controls) go to SLVT and stay there: the
   # timer gives those nets no slew, and sign-off holds them to the slew limit, which the repair's earlier swaps to
-  # RVT broke by up to 137 ps and LVT still by 1.4 ps. They do not switch, so only their leakage rises.
+  # RVT broke by up to 137 ps and LVT still by 1.4 ps. They do not switch, so only their leakage rises. The trees
+  # that the placement holds with dont_touch are swapped too.
   set constant 0
   foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
     if {[sta::pin_sim_logic_value $pin] ne "X"} {
@@ -340,6 +338,9 @@ foreach inst [get_cells *] {
         incr constant_drivers
       }
     }
+    continue
+  }
+  if {[$db_inst isDoNotTouch]} {
     continue
   }
   if {![dict exists $targets $master_name]} {

@@ -134,14 +134,26 @@ Runs
      - +35.0
      - 82.2 / 389.2
 
+   * - n11
+     - the test control nets repaired at placement with the case analysis lifted, then held
+     - @N11HOLD@
+     - @N11CELLS@
+     - @N11SETUP@
+     - @N11CLOCK@
+
 On n9 the registers of core_clk lie between 322 and 359 ps for 98% of them at SS, and the limits are missed by a
 few gated groups after routing: lane 12's slot 0 gate (57 registers) and five packer words late, the packer input
 gate of port 3 and bank 2's write data gate early. The router's own evening of the tree judges all clock sinks,
 the macros' gated pins among them, which are meant to come early, and it kept no round that helped core_clk. The
 skew and insertion of core_clk and scan_clk stand in signoff/pending with these figures. Each change to the tree
 reshuffled which groups came out early or late. n10, with release 1.0's pins fixed for the drop-in, missed by more
-(82.2 ps and 389.2 ps) and is the layout of the whole sign-off run w2. The whole run w1 on n9 was stopped once the
-pins had to move; its finished checks found the slew and hold misses that n10 mends.
+(82.2 ps and 389.2 ps). The whole run w1 on n9 was stopped once the pins had to move; its finished checks found the
+slew and hold misses that n10 mends. The whole run w2 on n10 passed slack, power and the rest that it reached, but
+electrical still found 11 pins of test_mode's net over the slew limit (360.6 ps against 320): setup repair at
+placement had put an INVx1 on it that drives 11 clock mux selects, and setting that driver to SLVT was not enough.
+The test controls are constant in both modes, so the flow's timer gives them no slew and no repair drives them.
+From n11 their nets are repaired at placement with the case analysis lifted, and held as they are afterwards. w2
+was stopped, and n11 is the layout of the whole sign-off run w3.
 
 Not run or not checked: a hold buffer table by class (``make hold-buffers``) on the new build, and the flow's
 runs at other thread counts.
