@@ -334,7 +334,10 @@ foreach inst [get_cells *] {
     if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem]} {
       set fast [[ord::get_db] findMaster ${stem}SL]
       if {$fast ne "NULL"} {
+        set held [$db_inst isDoNotTouch]
+        $db_inst setDoNotTouch 0
         $db_inst swapMaster $fast
+        $db_inst setDoNotTouch $held
         incr constant_drivers
       }
     }
