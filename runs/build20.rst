@@ -136,10 +136,22 @@ Runs
 
    * - n11
      - the test control nets repaired at placement with the case analysis lifted, then held
-     - @N11HOLD@
-     - @N11CELLS@
-     - @N11SETUP@
-     - @N11CLOCK@
+     - 
+     - 
+     - +31.8
+     - 
+   * - n12
+     - the same with 30% of the slew limit in hand
+     - 
+     - 
+     - +35.0
+     - 
+   * - n13
+     - the held drivers set to SLVT after routing as well
+     - 9,683
+     - 113,608
+     - +35.0
+     - 67.6 / 374.0
 
 On n9 the registers of core_clk lie between 322 and 359 ps for 98% of them at SS, and the limits are missed by a
 few gated groups after routing: lane 12's slot 0 gate (57 registers) and five packer words late, the packer input
@@ -152,8 +164,12 @@ slew and hold misses that n10 mends. The whole run w2 on n10 passed slack, power
 electrical still found 11 pins of test_mode's net over the slew limit (360.6 ps against 320): setup repair at
 placement had put an INVx1 on it that drives 11 clock mux selects, and setting that driver to SLVT was not enough.
 The test controls are constant in both modes, so the flow's timer gives them no slew and no repair drives them.
-From n11 their nets are repaired at placement with the case analysis lifted, and held as they are afterwards. w2
-was stopped, and n11 is the layout of the whole sign-off run w3.
+From n11 their nets are repaired at placement with the case analysis lifted, and held as they are afterwards. A
+quick check of the routed slews with the case analysis lifted found 31 pins over on n11 (up to 354 ps at the
+packer gates' test enables), 3 on n12 with 30% of the limit in hand, and the same 3 on n13, whose held drivers are
+SLVT too: clock mux selects of lanes 13 to 15 at the far end of test_mode's net, up to 328.8 ps, slow on their wire
+rather than their driver. They stand in signoff/pending. w2 was stopped, and n13 is the layout of the whole
+sign-off run w3. Its clock figures came out better than n10's, with only the skew at SS over the limit.
 
 Not run or not checked: a hold buffer table by class (``make hold-buffers``) on the new build, and the flow's
 runs at other thread counts.

@@ -405,6 +405,15 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 47,089 (68%)
      - *Release 2.0's build*, release 1.0's pins, constant-net drivers in SLVT; whole run w2
+   * - n13
+     - GDS
+     - +35.0
+     - 0
+     - 
+     - 993
+     - 0
+     - 47,067 (67%)
+     - *Release 2.0's build*, test-control trees repaired at placement with the case analysis lifted (n11, n12), held drivers in SLVT; whole run w3
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -556,6 +565,12 @@ latest register arrival, in ps; limits 60 and 380):
      - 82.2
      - 386.7
      - 11.1 at most
+   * - n13
+     - 67.6
+     - 374.0
+     - 67.6
+     - 371.5
+     - 15.8 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
