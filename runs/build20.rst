@@ -168,8 +168,9 @@ From n11 their nets are repaired at placement with the case analysis lifted, and
 quick check of the routed slews with the case analysis lifted found 31 pins over on n11 (up to 354 ps at the
 packer gates' test enables), 3 on n12 with 30% of the limit in hand, and the same 3 on n13, whose held drivers are
 SLVT too: clock mux selects of lanes 13 to 15 at the far end of test_mode's net, up to 328.8 ps, slow on their wire
-rather than their driver. They stand in signoff/pending. w2 was stopped, and n13 is the layout of the whole
-sign-off run w3. Its clock figures came out better than n10's, with only the skew at SS over the limit.
+rather than their driver. Sign-off's own slew check, which judges those nets in its own way, found no pin over on
+n13 (run w3), so nothing stands pending for them. w2 was stopped, and n13 is the layout of the whole sign-off run
+w3. Its clock figures came out better than n10's, with only the skew at SS over the limit.
 
 Not run or not checked: a hold buffer table by class (``make hold-buffers``) on the new build, and the flow's
 runs at other thread counts.
