@@ -172,5 +172,10 @@ rather than their driver. Sign-off's own slew check, which judges those nets in 
 n13 (run w3), so nothing stands pending for them. w2 was stopped, and n13 is the layout of the whole sign-off run
 w3. Its clock figures came out better than n10's, with only the skew at SS over the limit.
 
-Not run or not checked: a hold buffer table by class (``make hold-buffers``) on the new build, and the flow's
-runs at other thread counts.
+``make hold-buffers`` on n13 (runs/n13_hold_buffers.txt) gives 9,683 hold buffers on 4,900 endpoints, all but 40
+from the routed repair, against r18's 13,319: scan hops 1,457 (r18: 4,293), register to register 198 (1,728),
+synchronizer stages 130 (702) and lane input registers 3,882 (4,216). The macro inputs of the banks rose to 3,658
+(1,806), 1,604 of them at bank 0, whose macros the clock gates now clock later against their input registers than
+the old macro clock buffers did. That is left for a later build.
+
+Not run: the flow at other thread counts.
