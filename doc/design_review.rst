@@ -200,9 +200,10 @@ DR-25 and DR-26 were found in the work on release 2.0, by its mutant draw and it
      - mutant draw 30 survives (runs/mutant_survivors.rst, release 2.0); the mutant bar is listed as pending
    * - DR-26
      - With 314 clock gates on the core tree, a few gated branches come out up to 50 ps early or late after routing,
-       and core_clk misses its skew (60 ps) and insertion (380 ps) limits.
+       and core_clk misses its skew limit of 60 ps (67.6 ps at SS on layout n13), and on some layouts its insertion
+       limit of 380 ps too.
      - moderate
      - Gate taps both ways on the tree's estimate and a tree without its weakest buffer narrowed the spread of 98% of
-       the registers to 37 ps on n9, but the outliers remain. Open, listed as pending with the figures of layout n10.
+       the registers to 37 ps on n9, but the outliers remain. Open, listed as pending with the figures of layout n13.
      - ``make check-clock-tree`` (runs/build20.rst)
 

@@ -2,6 +2,45 @@
 dalkeith-ibuf release notes
 ===========================
 
+Release 2.0, not yet released
+=============================
+
+Release 2.0 is a new build of release 1.2's RTL, at release 1.0's outline, pins and abstract, with lower power and
+spare cells for metal-only fixes. Its layout is n13 (runs/build20.rst), built by ``make gds`` from the sources of
+commit 66458f2. The whole sign-off run w3 on it ended in ``SIGNOFF FAIL dalkeith_ibuf (not signed off): 26 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+(runs/signoff_w3.rst). Electrical failed only on two pending rows for slew that the layout no longer needed, and
+passed alone once they were removed. The mutant bar and the skew of the clock trees are listed as pending. The
+release run on a clean clone has not been made, so release 2.0 is not signed off.
+
+What differs from release 1.2
+-----------------------------
+
+* The function is release 1.2's. Every cycle that the bench sees is unchanged, and the bench is release 1.2's.
+* Each macro clock pin on core_clk is behind a clock gate that passes only the edges at which the macro acts, and
+  registers of 16 bits or more that hold through an enable move behind a gate of their enable: 218 gates, 338 in
+  all (*dalkeith-ibuf specification* and the release 1.2 power analysis, runs/power_analysis.rst).
+* Synthesis leaves the logic between registers free in form, with every register at its own name and true value.
+* Hold is repaired once, on routed wires. The layout has 9,683 hold buffers against release 1.2's 13,319.
+* After routing, cells with setup slack are swapped to higher thresholds (SLVT to LVT, LVT to RVT) while every
+  setup path keeps 35 ps. 100,026 of the 113,608 placed cells are RVT.
+* 79 clusters of 15 spare cells (1,185 cells) stand about 20 um apart, with their inputs tied low (integration
+  notes, section Release 2.0).
+* Sign-off power on the workload run is 108.0 mW against 220.1 mW, with 113,608 placed cells against 126,967
+  and 19,214 um2 of cell area against 20,433 um2. Setup slack at SS is func +36.7 ps (SS), shift 4.52 ns ps against +57.4 ps.
+* The scan chains hold 31,057 flops in 32 chains of 956 to 971, with 17 lockup latches, in a new order. The
+  tester's patterns must be written again.
+* The outline, the pins and the abstract's pin shapes are release 1.0's. The Liberty models, netlist, SPEF, DEF and
+  GDS are new, built with ``make handoff`` into build/handoff.
+
+Known limitations of release 2.0
+--------------------------------
+
+Those of release 1.2 below hold. In addition:
+
+* The mutant check catches 25 of 30 against a bar of 26 on the gated RTL (DR-25, runs/mutant_survivors.rst).
+* core_clk misses its skew limit, 67.6 ps at SS against 60 (DR-26), and scan_clk follows it in shift mode.
+* The macro clock figures rest on the kit's abstract SRAM models, and are estimates.
+
 Release 1.2
 ===========
 

@@ -8,54 +8,66 @@ cells. Admission keeps per-port and per-class occupancy against XOFF/XON, guaran
 is implemented flat as `dalkeith_ibuf` on ASAP7 at 1.41 GHz, with 28 SRAM macros, sixteen lane clocks, hclk and
 scan_clk, in the modes `func` and `shift`.
 
-| Routed layout r18 (release 1.0) | The cells of the first ECO on r18's placement, layout e5 (release 1.1) | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
+| Routed layout n13 (release 2.0's build) | Placement of n13 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
 |---|---|---|
-| ![routed layout](doc/images/layout.png) | ![cells of the first ECO](doc/images/eco_cells.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
+| ![routed layout n13](doc/images/layout20.png) | ![placement of n13 with spare cells](doc/images/spares20.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
 
-The sources in `rtl/` and `tb/` are those of release 1.2, the newest release: release 1.0's RTL with the two
-functional fixes of releases 1.1 and 1.2 in it, and release 1.2's bench. `make gds` builds a new layout of them from
-the RTL, the start of release 2.0, whose aim is lower power and spare cells at release 1.0's outline, pins and
-abstract. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
+The sources in `rtl/` and `tb/` hold release 1.2's function and bench. The RTL adds release 2.0's clock gates on
+the macros and on enable registers of 16 bits or more, which leave every cycle that the bench sees unchanged.
+`make gds` builds release 2.0's layout from them, a new build at release 1.0's outline, pins and abstract with
+lower power and spare cells for metal-only fixes. Its layout is n13 (runs/build20.rst), reproduced from a clean
+clone. The whole sign-off run w3 on n13 ended in `SIGNOFF FAIL dalkeith_ibuf (not signed off): 26 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record` (runs/signoff_w3.rst). Electrical failed only on two
+pending rows for slew that the layout no longer needed, and passed 13 of 13 alone once they were removed. The
+mutant bar and the clock trees' skew at SS stand in `signoff/pending`, and the release run on a clean clone has not
+been made, so release 2.0 is not yet released. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
 | 1.0 | r18, the full flow | 81a55ad | `make gds` | s3, runs/signoff_s3.rst |
 | 1.1 | e5, FRAME_DROPS counts packer losses, an ECO on r18 | 4727db7 | `make eco` | s4, runs/signoff_s4.rst |
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
+| 2.0, not yet released | n13, a new build of release 1.2's RTL with clock gates and spare cells | | `make gds` on main | whole run w3, runs/signoff_w3.rst |
 
 Each release run gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
-limits, and the project's own checks passed on the same layout. Release 1.2's layout e9 is layout e5 with 1,472
-cells added, 685 removed and no start cell moved or resized (runs/eco2.rst). The routed picture is of r18 (commit
-81a55ad); the placement pictures are of e5 (commit 47e95fb) and of e9 (commit 13c066f), with each ECO's cells in
-magenta over the units.
+limits, and the project's own checks passed on the same layout. The routed picture and the placement picture are
+of n13 (commit 66458f2), the ECO picture of e9 (commit 13c066f).
 
-The table gives each target of the specification against the figures of release 1.2's layout e9, and those of e5
-where they differ. Timing, drop, DRC and LVS figures are the release run's; clock, Gray, SLVT and scan figures come
-from the project's own checks on e9. `signoff/pending` is empty, and *dalkeith-ibuf release notes* list what differs from
-release 1.1 and the known limitations.
+Release 2.0's own targets were fixed from the analysis of release 1.2's layout (runs/power_analysis.rst) before its
+first layout run:
 
-| Target | Limit | e9 (release 1.2) | e5 (release 1.1) | Measured by |
+| Target of release 2.0 | e9 (release 1.2) | Target | n13 | Measured by |
 |---|---|---|---|---|
-| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +57.4 ps (SS), shift +4.60 ns | func +57.5 ps, shift +4.60 ns | sign-off slack check |
-| hold, both modes, SS, TT and FF | slack >= 0 | +6.9 ps (FF), +19.8 ps (SS), shift +14.0 ps (SS) | shift +12.1 ps (SS), the rest the same | sign-off slack check |
-| clock skew, every domain, SS and FF | <= 60 ps | core_clk 51.8 / 36.3, rxclk 20.9, hclk 9.1, scan_clk 51.8 / 44.9 | the same | `make check-clock-tree` |
-| clock insertion, every domain, SS | <= 380 ps | core_clk 354.0, rxclk 147.9, hclk 121.5, scan_clk 352.2 | core_clk 353.9, hclk 121.6 | `make check-clock-tree` |
-| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 71.2 ps / 36.6 ps | the same | `make check-gray` |
-| Gray pointer launch to capture | <= 700 ps | 281.6 ps / 146.9 ps | the same | `make check-gray` |
+| sign-off power on the workload run, SS | 220.1 mW | <= 150.0 mW (floor 209.0) | 108.0 mW | sign-off power check and goals |
+| placed cells, spare cells included | 126,967 | <= 116,000 | 113,608 | sign-off placement check and goals |
+| cell area, spare cells included | 20,433 um2 | < 20,433 um2 | 19,214 um2 | sign-off placement check and goals |
+| setup slack at SS in func | +57.4 ps | >= +20 ps | +36.7 ps | sign-off slack check and goals |
+| leakage at SS | 6.22 mW | reported | 4.99 mW | sign-off power check |
+
+The table gives each target of the specification against the figures of n13 and of release 1.2's layout e9.
+Timing, drop, DRC and LVS figures are the sign-off run's; clock, Gray, SLVT and scan figures come from the project's
+own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 1.2 and the known
+limitations.
+
+| Target | Limit | n13 (release 2.0's build) | e9 (release 1.2) | Measured by |
+|---|---|---|---|---|
+| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +36.7 ps (SS), shift 4.52 ns | func +57.4 ps (SS), shift +4.60 ns | sign-off slack check |
+| hold, both modes, SS, TT and FF | slack >= 0 | +4.6 ps (FF), +24.5 ps (SS), shift +24.5 ps (SS) | +6.9 ps (FF), +19.8 ps (SS), shift +14.0 ps (SS) | sign-off slack check |
+| clock skew, every domain, SS and FF | <= 60 ps | core_clk 67.6 / 58.9 (pending), rxclk 15.8, hclk 9.9, scan_clk 67.6 / 58.9 (pending) | core_clk 51.8 / 36.3, rxclk 20.9, hclk 9.1, scan_clk 51.8 / 44.9 | `make check-clock-tree` |
+| clock insertion, every domain, SS | <= 380 ps | core_clk 374.0, rxclk 154.6, hclk 103.4, scan_clk 371.5 | core_clk 354.0, rxclk 147.9, hclk 121.5, scan_clk 352.2 | `make check-clock-tree` |
+| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 85.5 ps / 34.3 ps | 71.2 ps / 36.6 ps | `make check-gray` |
+| Gray pointer launch to capture | <= 700 ps | 265.8 ps / 124.1 ps | 281.6 ps / 146.9 ps | `make check-gray` |
 | last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | the same | `make check-latency` on the RTL |
-| SLVT share of cells | <= 35% | 6.8% of 126,967 | 6.2% of 126,180 | `make check-vt-share` |
-| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 2.10%, VSS 2.12% | VDD 2.10%, VSS 2.12% | sign-off ir check |
-| outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), 69% routed | the same | sign-off goals, floorplan check |
-| pins and abstract | as planned, and for releases 1.1 and 1.2 those of release 1.0 | 1,916 pins, the same shapes, size and obstructions as r18 | the same | `make handoff` (abstract comparison) |
+| SLVT share of cells | <= 35% | 3.6% of 113,608 | 6.8% of 126,967 | `make check-vt-share` |
+| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 1.42%, VSS 1.13% | VDD 2.10%, VSS 2.12% | sign-off ir check |
+| outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), release 1.0's die, 67% routed | 328.86 x 219.24 um, 69% routed | sign-off goals, floorplan check |
+| pins and abstract | as planned, and from release 1.1 those of release 1.0 | 1,916 pins with release 1.0's 2,034 shapes, the same size | the same | `make handoff` (comparison with release 1.0's pin list) |
 | router markers, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | sign-off routing, drc and lvs checks |
 | line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | 100.00% of 704 frames | bench, workload run |
 | lossless drops over the workload | 0 | 0 | 0 | bench, workload run |
-| coverage of lines and branches | >= 90% | 99.7%, 99.2% | 99.5%, 98.9% | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 | 27, 18 | sign-off mutant check |
-| synthesized cells | planned 97,843, corrected from 80,000 | 99,626 | 99,438 | sign-off size check at NUM_CLASSES = 2 |
-| ECO against the release before: cells added, removed, resized, moved; nets rerouted | release 1.2: <= 1,780, 1,510, 0, 0; 4,100 | 1,472, 685, 0, 0; 3,605 (against r18: 2,825, 1,242, 0, 0; 5,915) | 1,434, 638, 0, 0; 3,001 (limits 1,590, 700, 0, 0; 3,600) | sign-off frozen check and goals |
-| ECO: the earlier release's clock figures held | release 1.2: skew <= 62, latency <= 305, port skew <= 24, clock pin slew (TT) <= 48.9 ps | 58.9, 300.1, 20.9, 47.6 ps | 58.9, 299.9, 20.9, 46.5 ps | sign-off clocks check and goals |
-| what is open | | nothing; DR-21 to DR-23 fixed in release 1.2 | DR-21 to DR-23 | design review |
+| coverage of lines and branches | >= 90% | 99.7%, 99.2% | 99.7%, 99.2% | sign-off coverage check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 25, 18 (pending, DR-25) | 26, 18 | sign-off mutant check |
+| synthesized cells | planned 97,843, corrected from 80,000 | 90,171 | 99,626 | sign-off size check at NUM_CLASSES = 2 |
+| what is open | | the mutant bar (DR-25) and the clock trees' skew (DR-26), in signoff/pending | nothing | design review |
 
 Figures with two values are at SS and FF. RTL freeze is declared at commit b78b0ff (see the specification,
 "Planned size and RTL freeze"). The static drop is measured from the bump map that the integration notes give,
@@ -80,6 +92,9 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 | `make hold-buffers REPORT_RUN=rN REPORT_COMMIT=C` | the hold buffers of the routed layout by class, stage and binding mode, copied to `runs/` |
 | `make placement-picture REPORT_RUN=rN REPORT_COMMIT=C` | the placement picture by unit |
 | `make signoff` | builds the layout and runs `signoff run signoff/dalkeith_ibuf.toml` with the project's own checks on it (`make own-checks`); fails if either fails. `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
+| `make power-analysis POWER_SIGNOFF=... POWER_NETLIST=... POWER_HOLD_TABLE=... POWER_RUN=... POWER_LAYOUT=...` | power by group, unit and cell class and the clock gating coverage of a layout, from a sign-off run's power table (runs/power_analysis.rst) |
+| `make hold-need REPORT_RUN=rN REPORT_COMMIT=C` | the hold buffers of a routed layout that its routed timing shows it does not need, from the tables of `make hold-buffers` |
+| `make check-leakage` | leakage by threshold flavour at SS and TT, and the SLVT share, of the routed layout (one of the own checks) |
 | `make model` | the two protocol models (outside CI) |
 | `make check-cases` | shows each of the project's own checks failing on its bad input |
 | `make bump-map` | writes the supply feed points of the sign-off configuration (`signoff/bumps.toml`) |
