@@ -28,7 +28,7 @@ been made, so release 2.0 is not yet released. Releases 1.0 to 1.2 are signed of
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
 | 2.0, not yet released | n13, a new build of release 1.2's RTL with clock gates and spare cells | | `make gds` on main | whole run w3, runs/signoff_w3.rst |
 
-Each release run gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
+The release runs of releases 1.0 to 1.2 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
 limits, and the project's own checks passed on the same layout. The routed picture and the placement picture are
 of n13 (commit 66458f2), the ECO picture of e9 (commit 13c066f).
 
