@@ -118,7 +118,7 @@ $(results)/5_1_grt.odb: $(stamps)/grt.sum | $(results)/4_cts.odb
 	  TRIM_INPUT=5_1_grt.odb TRIM_OUTPUT=5_1_grt.odb
 
 $(stamps)/droute.sum: $(stamps)/grt.sum FORCE
-	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks) flow/vt_swap.tcl,$(call settings,$(droute_names)) $(pnr_variables))
+	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks) flow/gate_split.tcl flow/vt_swap.tcl,$(call settings,$(droute_names)) $(pnr_variables))
 
 $(results)/5_2_route.odb: $(stamps)/droute.sum | $(results)/5_1_grt.odb
 	$(orfs) do-5_2_route
