@@ -4,10 +4,27 @@ set extraction [list -ext_model_file $::env(RCX_RULES)]
 # out again on their routed wires. Rounds are judged by skew, since the repair below mends the slack they cost.
 repair_clock_tree -max_skew 30 -max_slew 60 -useful_skew 0 -judge_by skew -rounds 4 -extract_args $extraction
 
-# Setup to the flow's margin and hold to 3 ps, on extracted wires, in both modes. This is the only hold repair.
+# Root nets under clock gates that routing left wide are split on wires extracted for the timer
+# (flow/gate_split.tcl), ahead of the repair, which mends the slack that this moves.
+extract_parasitics -for_timing {*}$extraction
+set ::gate_split_pass routed
+source $::env(IBUF_FLOW)/gate_split.tcl
+
+# Setup to the flow's margin and hold to 3 ps, on extracted wires, in both modes. Hold is repaired only here, and
+# again below where the second split moves clocks.
 source $::env(IBUF_FLOW)/shift_mode.tcl
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -extract_args $extraction \
   -repair_args {-skip_last_gasp}
+
+# The repair routes again around its cells, which can leave other root nets wide: they are split in a second
+# pass, and its moves repaired the same way.
+extract_parasitics -for_timing {*}$extraction
+set ::gate_split_pass repaired
+source $::env(IBUF_FLOW)/gate_split.tcl
+if {$::gate_split_count > 0} {
+  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -extract_args $extraction \
+    -repair_args {-skip_last_gasp}
+}
 
 # Cells with slack to spare go to higher thresholds, in both modes, on wires extracted again: the repair leaves
 # working parasitics behind, on which the swap's margin came out 7 ps short in the final report.
