@@ -142,5 +142,9 @@ check-cases:
 	$(call expect_miss,drop_saturation_wrap,SIMULATE=$(SIMULATE) scripts/drop_saturation.sh $(CHECK_BUILD)/cases/drop_saturation $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f); \
 	$(call expect_refusal,leakage_fill_only,CHECK_LEFS="$(check_lefs)" CHECK_DEF=tests/cases/leakage_fill_only.def CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LIBS_TT="$(call check_libs,TT)" CHECK_REPORT=$(CHECK_BUILD)/cases/leakage_fill_only.rpt $(CHECK_SESSION) scripts/leakage_by_vt.tcl); \
 	$(call expect_miss,spare_untied_input,python3 scripts/spare_list.py tests/cases/spare_untied_input.def --lef $(check_lefs)); \
+	cat build/handoff/$(DESIGN_NAME)_shift_slow.sdc tests/cases/handoff_untimed_chains.sdc > $(CHECK_BUILD)/cases/handoff_untimed_chains.sdc; \
+	$(call expect_refusal,handoff_untimed_chains,HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_NETLIST=build/handoff/$(DESIGN_NAME).v \
+	  HANDOFF_SPEF=build/handoff/$(DESIGN_NAME).spef HANDOFF_SDC=$(CHECK_BUILD)/cases/handoff_untimed_chains.sdc HANDOFF_MODE=shift \
+	  HANDOFF_CORNER=slow HANDOFF_REPORT=$(CHECK_BUILD)/cases/handoff_untimed_chains.tsv sta -no_splash -exit scripts/handoff_flat.tcl); \
 	$(call expect_miss,scan_short_chain,SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_BUILD)/cases/scan $(CHECK_CHAIN_LIST) tests/cases/scan_short_chain.args); \
 	exit $$failed

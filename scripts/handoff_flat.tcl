@@ -30,12 +30,15 @@ if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
   fail_to_run "the libraries do not give time in ps"
 }
 
-# A few ports of each interface. In shift mode the egress data and the chains behind clock gates are left out,
-# because OpenSTA passes no rising edge through a clock gate whose SE is held high and leaves them untimed.
+# A few ports of each interface. In shift mode the egress data is left out, and so are the chains that begin or
+# end behind a clock gate, because OpenSTA passes no rising edge through a clock gate whose SE is held high and
+# leaves those flops untimed (the sign-off timer times them). Which chains those are follows the stitch order of
+# the layout, so the two chains compared are the first two whose scan input and scan output both have timed paths,
+# late and early; fewer than two stops the check.
 set compared [dict create \
   func {rx_data[0] rx_data[700] rx_data[1055] rx_valid[9] hsel haddr[0] hwdata[0] hrdata[0] hreadyout
         m_axis_tready m_axis_tvalid m_axis_tdata[0] m_axis_tdata[511] m_axis_tdest[4] pause_req[0] pause_quanta[63]} \
-  shift {scan_in[0] scan_in[12] rx_data[0] hwdata[0] m_axis_tready scan_out[0] scan_out[12] m_axis_tvalid pause_req[3] hrdata[0]}]
+  shift {rx_data[0] hwdata[0] m_axis_tready m_axis_tvalid pause_req[3] hrdata[0]}]
 set mode $::env(HANDOFF_MODE)
 if {![dict exists $compared $mode]} {
   fail_to_run "mode $mode has no ports to compare"
@@ -53,6 +56,34 @@ proc port_slack {port side} {
     }
   }
   return $worst
+}
+
+proc timed_both_ways {port} {
+  foreach side {max min} {
+    if {[port_slack $port $side] eq ""} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$mode eq "shift"} {
+  set chains {}
+  set count [llength [get_ports scan_in*]]
+  for {set chain 0} {$chain < $count && [llength $chains] < 2} {incr chain} {
+    set scan_in [get_ports -quiet "scan_in\[$chain\]"]
+    set scan_out [get_ports -quiet "scan_out\[$chain\]"]
+    if {[llength $scan_in] == 1 && [llength $scan_out] == 1 && [timed_both_ways $scan_in] && [timed_both_ways $scan_out]} {
+      lappend chains $chain
+    }
+  }
+  if {[llength $chains] < 2} {
+    fail_to_run "fewer than two of the $count scan chains are timed at both ends in mode shift"
+  }
+  puts "shift mode compares scan chains [join $chains { and }]"
+  foreach chain $chains {
+    dict lappend compared shift "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
 
 set rows {}
