@@ -152,6 +152,7 @@ if {[llength $plans] > 0} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  global_connect
   foreach net [lsort -unique $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
