@@ -204,6 +204,9 @@ DR-25 and DR-26 were found in the work on release 2.0, by its mutant draw and it
        limit of 380 ps too.
      - moderate
      - Gate taps both ways on the tree's estimate and a tree without its weakest buffer narrowed the spread of 98% of
-       the registers to 37 ps on n9, but the outliers remain. Open, listed as pending with the figures of layout n13.
-     - ``make check-clock-tree`` (runs/build20.rst)
+       the registers to 37 ps on n9, but the outliers remained (67.6 ps on n13). The latest were packer words whose
+       gate's one buffer drives leaves up to 170 um apart, on nets that the router left 40 ps wide. The route repair
+       now splits such nets on extracted wires (flow/gate_split.tcl), before and after its timing repair: 54.2 ps at
+       SS and 40.3 ps at FF on layout n16, scan_clk 57.3 ps. Closed.
+     - ``make check-clock-tree`` (runs/build20.rst, section Wide root nets under clock gates)
 

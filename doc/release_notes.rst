@@ -2,15 +2,15 @@
 dalkeith-ibuf release notes
 ===========================
 
-Release 2.0, not yet released
-=============================
+Release 2.0, not released
+=========================
 
 Release 2.0 is a new build of release 1.2's RTL, at release 1.0's outline, pins and abstract, with lower power and
-spare cells for metal-only fixes. Its layout is n13 (runs/build20.rst), built by ``make gds`` from the sources of
-commit 66458f2. The whole sign-off run w3 on it ended in ``SIGNOFF FAIL dalkeith_ibuf (not signed off): 26 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record``
-(runs/signoff_w3.rst). Electrical failed only on two pending rows for slew that the layout no longer needed, and
-passed alone once they were removed. The mutant bar and the skew of the clock trees are listed as pending. The
-release run on a clean clone has not been made, so release 2.0 is not signed off.
+spare cells for metal-only fixes. Its layout is n16 (runs/build20.rst), built by ``make gds`` from the sources of
+commit 8c3e232. The whole sign-off run w4 on it ended in ``SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+(runs/signoff_w4.rst): every check passed but the mutant bar, which stands pending (DR-25). A release takes no
+pending row: the release run s6 on the earlier layout n13 failed on that bar alone (runs/signoff_s6.rst), so release
+2.0 is not signed off.
 
 What differs from release 1.2
 -----------------------------
@@ -20,13 +20,15 @@ What differs from release 1.2
   registers of 16 bits or more that hold through an enable move behind a gate of their enable: 218 gates, 338 in
   all (*dalkeith-ibuf specification* and the release 1.2 power analysis, runs/power_analysis.rst).
 * Synthesis leaves the logic between registers free in form, with every register at its own name and true value.
-* Hold is repaired once, on routed wires. The layout has 9,683 hold buffers against release 1.2's 13,319.
+* Hold is repaired on routed wires only. The layout has 9,674 hold buffers against release 1.2's 13,319.
 * After routing, cells with setup slack are swapped to higher thresholds (SLVT to LVT, LVT to RVT) while every
-  setup path keeps 35 ps. 100,026 of the 113,608 placed cells are RVT.
+  setup path keeps 35 ps. 99,984 of the 113,619 placed cells are RVT.
 * 79 clusters of 15 spare cells (1,185 cells) stand about 20 um apart, with their inputs tied low (integration
   notes, section Release 2.0).
-* Sign-off power on the workload run is 108.0 mW against 220.1 mW, with 113,608 placed cells against 126,967
-  and 19,214 um2 of cell area against 20,433 um2. Setup slack at SS is func +36.7 ps (SS), shift 4.52 ns ps against +57.4 ps.
+* Sign-off power on the workload run is 108.0 mW against 220.1 mW, with 113,619 placed cells against 126,967
+  and 19,221 um2 of cell area against 20,433 um2. Setup slack in func at SS is +36.7 ps against +57.4 ps.
+* The route repair splits root nets under clock gates that routing left wide (flow/gate_split.tcl): core_clk skew
+  is 54.2 ps at SS (release 1.2: 51.8), insertion 360.6 ps (354.0).
 * The scan chains hold 31,057 flops in 32 chains of 956 to 971, with 17 lockup latches, in a new order. The
   tester's patterns must be written again.
 * The outline, the pins and the abstract's pin shapes are release 1.0's. The Liberty models, netlist, SPEF, DEF and
@@ -38,7 +40,8 @@ Known limitations of release 2.0
 Those of release 1.2 below hold. In addition:
 
 * The mutant check catches 25 of 30 against a bar of 26 on the gated RTL (DR-25, runs/mutant_survivors.rst).
-* core_clk misses its skew limit, 67.6 ps at SS against 60 (DR-26), and scan_clk follows it in shift mode.
+* scan_clk keeps 2.7 ps of its skew limit at SS (57.3 ps against 60), core_clk 5.8 ps: a metal-only ECO that
+  touches the tree must keep these figures.
 * The macro clock figures rest on the kit's abstract SRAM models, and are estimates.
 
 Release 1.2

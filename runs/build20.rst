@@ -152,6 +152,24 @@ Runs
      - 113,608
      - +35.0
      - 67.6 / 374.0
+   * - n14
+     - wide root nets under clock gates split on routed wires, before the routed timing repair
+     -
+     -
+     -
+     - 64.1 / 370.5
+   * - n15
+     - the same split for every root net wider than 90 um, after the tree on placement instead
+     -
+     -
+     -
+     - 122.7 / 404.8, taken back
+   * - n16
+     - n14 with a second split after the routed timing repair, and that repair again where it splits
+     - 9,674
+     - 113,619
+     - +35.0
+     - 54.2 / 360.6
 
 On n9 the registers of core_clk lie between 322 and 359 ps for 98% of them at SS, and the limits are missed by a
 few gated groups after routing: lane 12's slot 0 gate (57 registers) and five packer words late, the packer input
@@ -177,5 +195,69 @@ from the routed repair, against r18's 13,319: scan hops 1,457 (r18: 4,293), regi
 synchronizer stages 130 (702) and lane input registers 3,882 (4,216). The macro inputs of the banks rose to 3,658
 (1,806), 1,604 of them at bank 0, whose macros the clock gates now clock later against their input registers than
 the old macro clock buffers did. That is left for a later build.
+
+Wide root nets under clock gates
+================================
+
+On n13 the earliest registers of core_clk (306.4 ps at SS) were three flops of bank 1 on a free leaf, and the latest
+(374.0 ps) were packer word flops. Each packer word gate drives one buffer, and that buffer drives every leaf buffer
+of the word: 10 to 14 leaves over up to 170 um, since the word's 64 flops lie across a bank channel. The root net
+of port 2's cell 2 word 3 had taken 322 um of wire, up to M7; the far leaves' inputs came 40 ps after the near ones
+(152 ps of slew at the farthest), and that net and its twin in port 1 gave the tree its last 9 ps. Root nets of the same span on other
+words came out within 7 ps, so it is the topology that the router chose for a net of 13 far-apart loads. The
+placement estimate at the tree had put the same subtree within 13 ps, which is why flow/gate_taps.tcl could not
+see it, and a tap chosen earlier only moves the whole subtree, near leaves with the far ones.
+
+These changes were tried on n13's routed database in a scratch session (core_clk at SS on extracted wires, by the
+clock report's measure) before any flow run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change on n13's routed wires
+     - Skew (ps)
+   * - none
+     - 67.6
+   * - late and early gates and leaves fed from other branches
+     - 84.8: the gates' new branches took their load and came 6 to 14 ps later for 2,300 registers
+   * - the far half of each wide net's leaves on a buffer of its own at their centre, fed from the gate
+     - 66.2: the gate (ICGx2) then drives a long wire, and the whole subtree came later
+   * - the same, with the gate two sizes up
+     - 57.0, but the gate's new shape rerouted its clock net, which moved a bank's 512 registers by 11 ps
+   * - the far half on a buffer beside the root
+     - 60.4: a far half that lies in two places gains little
+   * - groups of leaves spanning at most 60 um, each but the nearest on a buffer beside the root
+     - 68.0: up to five buffers on an ICGx2
+   * - groups of at most 90 um
+     - 54.0 (6 nets, 16 buffers)
+   * - groups of at most 90 um, also for nets whose leaves lie 15 ps apart
+     - 57.2 (27 buffers)
+   * - groups of at most 90 um for every net that spans more
+     - 63.1 (85 nets, 143 buffers): more nets routed again, some of them worse
+
+flow/gate_split.tcl takes the 90 um groups, for root nets whose leaf inputs lie more than 20 ps apart on extracted
+wires, and the route repair calls it before its timing repair. In the flow (n14) the split nets came within range,
+but the timing repair's routing then left another word's root net (port 1, cell 0, word 3) 40 ps wide, and skew was
+64.1 ps. The same split made after the tree on placement, for every root net over 90 um (n15), came out at 122.7 ps:
+before routing the split cannot tell which nets will come out wide, and it changed the taps that gate_taps chose.
+It was taken back. From n16 the route repair splits a second time after its timing repair and repairs again where
+that pass splits (2 nets, 4 buffers on n16): core_clk 54.2 ps at SS and 40.3 ps at FF, insertion 360.6 ps,
+scan_clk 57.3 ps at SS. The limits hold, with 5.8 ps in hand at SS for core_clk and 2.7 ps for scan_clk, whose legs
+are trimmed against the core tree.
+
+Hand-off check in shift mode
+============================
+
+``make handoff-check`` times the block flat and compares a few ports with the hand-off models. On n13 its shift mode
+at SS stopped with ``cannot run: no timed path late at port scan_in[12]``. Chain 12 now begins at
+g_port[0].u_port.u_classify.full_words_q[1], behind the clock gate u_classify.u_gate_word, and in shift mode OpenSTA
+passes no rising edge through a clock gate whose SE is held high, so the chain's flops are untimed there (sign-off
+times them). On n16, 23 of the 32 scan inputs have no timed path in shift mode in OpenSTA. scripts/handoff_flat.tcl now compares the first
+two chains whose scan input and scan output are timed late and early, names them, and refuses with fewer than two
+(the case handoff_untimed_chains of ``make check-cases`` shows the refusal). On n16 these are chains 0 and 1, and the
+check passes all four modes and corners within 10 ps.
+
+n16 is the layout of release 2.0: ``make gds`` on main built the same DEF in the base variant. Its whole sign-off
+run is w4 (runs/signoff_w4.rst).
 
 Not run: the flow at other thread counts.

@@ -9,7 +9,7 @@ routed runs on extracted wires, both corners annotated. From r12 on, slack is th
 and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1.1 on r18's database; e1 and e2
 give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Runs e6 to e9 are the ECO of
 release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack.
-Runs n1 to n9 are release 2.0's new build of release 1.2's RTL with its clock gates, with the slack of the flow's
+Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, with the slack of the flow's
 final report and, where given, the sign-off command's hold. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
@@ -414,6 +414,33 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 47,067 (67%)
      - *Release 2.0's build*, test-control trees repaired at placement with the case analysis lifted (n11, n12), held drivers in SLVT; whole run w3
+   * - n14
+     - GDS
+     - 
+     - 
+     - 
+     - 993
+     - 0
+     - 
+     - *Release 2.0's build*, wide gated root nets split on routed wires before the timing repair
+   * - n15
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.0's build*, the split made after the tree for every wide root net, taken back
+   * - n16
+     - GDS
+     - +35.0
+     - 0
+     - +7.2
+     - 993
+     - 0
+     - 47,074 (67%)
+     - *Release 2.0's build*, *Wide root nets under clock gates*, split again after the timing repair; whole run w4, release run s7
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):
@@ -571,6 +598,24 @@ latest register arrival, in ps; limits 60 and 380):
      - 67.6
      - 371.5
      - 15.8 at most
+   * - n14
+     - 64.1
+     - 370.5
+     - 64.1
+     - 368.0
+     - 
+   * - n15
+     - 122.7
+     - 404.8
+     - 122.7
+     - 403.4
+     - 
+   * - n16
+     - 54.2
+     - 360.6
+     - 57.3
+     - 361.1
+     - 15.4 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the

@@ -8,56 +8,56 @@ cells. Admission keeps per-port and per-class occupancy against XOFF/XON, guaran
 is implemented flat as `dalkeith_ibuf` on ASAP7 at 1.41 GHz, with 28 SRAM macros, sixteen lane clocks, hclk and
 scan_clk, in the modes `func` and `shift`.
 
-| Routed layout n13 (release 2.0's build) | Placement of n13 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
+| Routed layout n16 (release 2.0's build) | Placement of n16 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
 |---|---|---|
-| ![routed layout n13](doc/images/layout20.png) | ![placement of n13 with spare cells](doc/images/spares20.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
+| ![routed layout n16](doc/images/layout20.png) | ![placement of n16 with spare cells](doc/images/spares20.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
 
 The sources in `rtl/` and `tb/` hold release 1.2's function and bench. The RTL adds release 2.0's clock gates on
 the macros and on enable registers of 16 bits or more, which leave every cycle that the bench sees unchanged.
 `make gds` builds release 2.0's layout from them, a new build at release 1.0's outline, pins and abstract with
-lower power and spare cells for metal-only fixes. Its layout is n13 (runs/build20.rst), reproduced from a clean
-clone. The whole sign-off run w3 on n13 ended in `SIGNOFF FAIL dalkeith_ibuf (not signed off): 26 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record` (runs/signoff_w3.rst). Electrical failed only on two
-pending rows for slew that the layout no longer needed, and passed 13 of 13 alone once they were removed. The
-mutant bar and the clock trees' skew at SS stand in `signoff/pending`, and the release run on a clean clone has not
-been made, so release 2.0 is not yet released. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
+lower power and spare cells for metal-only fixes. Its layout is n16 (runs/build20.rst), reproduced from a clean
+clone. The whole sign-off run w4 on n16 ended in `SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record` (runs/signoff_w4.rst). The mutant bar (25 of 30 caught
+against 26 on the gated RTL, DR-25) stands in `signoff/pending`: its survivors need runs that the locked bench does
+not have. A release takes no pending row, so release 2.0 cannot pass its release run until that bar is met, and is
+not released. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
 | 1.0 | r18, the full flow | 81a55ad | `make gds` | s3, runs/signoff_s3.rst |
 | 1.1 | e5, FRAME_DROPS counts packer losses, an ECO on r18 | 4727db7 | `make eco` | s4, runs/signoff_s4.rst |
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
-| 2.0, not yet released | n13, a new build of release 1.2's RTL with clock gates and spare cells | | `make gds` on main | whole run w3, runs/signoff_w3.rst |
+| 2.0, not released | n16, a new build of release 1.2's RTL with clock gates and spare cells | | `make gds` on main | whole run w4, runs/signoff_w4.rst; release run s6 on n13 failed on the mutant bar, runs/signoff_s6.rst |
 
 The release runs of releases 1.0 to 1.2 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
 limits, and the project's own checks passed on the same layout. The routed picture and the placement picture are
-of n13 (commit 66458f2), the ECO picture of e9 (commit 13c066f).
+of n16 (commit 8c3e232), the ECO picture of e9 (commit 13c066f).
 
 Release 2.0's own targets were fixed from the analysis of release 1.2's layout (runs/power_analysis.rst) before its
 first layout run:
 
-| Target of release 2.0 | e9 (release 1.2) | Target | n13 | Measured by |
+| Target of release 2.0 | e9 (release 1.2) | Target | n16 | Measured by |
 |---|---|---|---|---|
 | sign-off power on the workload run, SS | 220.1 mW | <= 150.0 mW (floor 209.0) | 108.0 mW | sign-off power check and goals |
-| placed cells, spare cells included | 126,967 | <= 116,000 | 113,608 | sign-off placement check and goals |
-| cell area, spare cells included | 20,433 um2 | < 20,433 um2 | 19,214 um2 | sign-off placement check and goals |
+| placed cells, spare cells included | 126,967 | <= 116,000 | 113,619 | sign-off placement check and goals |
+| cell area, spare cells included | 20,433 um2 | < 20,433 um2 | 19,221 um2 | sign-off placement check and goals |
 | setup slack at SS in func | +57.4 ps | >= +20 ps | +36.7 ps | sign-off slack check and goals |
-| leakage at SS | 6.22 mW | reported | 4.99 mW | sign-off power check |
+| leakage at SS | 6.22 mW | reported | 5.00 mW | sign-off power check |
 
-The table gives each target of the specification against the figures of n13 and of release 1.2's layout e9.
+The table gives each target of the specification against the figures of n16 (run w4) and of release 1.2's layout e9 (run s5).
 Timing, drop, DRC and LVS figures are the sign-off run's; clock, Gray, SLVT and scan figures come from the project's
 own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 1.2 and the known
 limitations.
 
-| Target | Limit | n13 (release 2.0's build) | e9 (release 1.2) | Measured by |
+| Target | Limit | n16 (release 2.0's build) | e9 (release 1.2) | Measured by |
 |---|---|---|---|---|
 | setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +36.7 ps (SS), shift 4.52 ns | func +57.4 ps (SS), shift +4.60 ns | sign-off slack check |
-| hold, both modes, SS, TT and FF | slack >= 0 | +4.6 ps (FF), +24.5 ps (SS), shift +24.5 ps (SS) | +6.9 ps (FF), +19.8 ps (SS), shift +14.0 ps (SS) | sign-off slack check |
-| clock skew, every domain, SS and FF | <= 60 ps | core_clk 67.6 / 58.9 (pending), rxclk 15.8, hclk 9.9, scan_clk 67.6 / 58.9 (pending) | core_clk 51.8 / 36.3, rxclk 20.9, hclk 9.1, scan_clk 51.8 / 44.9 | `make check-clock-tree` |
-| clock insertion, every domain, SS | <= 380 ps | core_clk 374.0, rxclk 154.6, hclk 103.4, scan_clk 371.5 | core_clk 354.0, rxclk 147.9, hclk 121.5, scan_clk 352.2 | `make check-clock-tree` |
+| hold, both modes, SS, TT and FF | slack >= 0 | +7.2 ps (FF), +24.6 ps (SS), shift +24.6 ps (SS) | +6.9 ps (FF), +19.8 ps (SS), shift +14.0 ps (SS) | sign-off slack check |
+| clock skew, every domain, SS and FF | <= 60 ps | core_clk 54.2 / 40.3, rxclk 15.4, hclk 9.9, scan_clk 57.3 / 40.3 | core_clk 51.8 / 36.3, rxclk 20.9, hclk 9.1, scan_clk 51.8 / 44.9 | `make check-clock-tree` |
+| clock insertion, every domain, SS | <= 380 ps | core_clk 360.6, rxclk 154.3, hclk 103.4, scan_clk 361.1 | core_clk 354.0, rxclk 147.9, hclk 121.5, scan_clk 352.2 | `make check-clock-tree` |
 | Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 85.5 ps / 34.3 ps | 71.2 ps / 36.6 ps | `make check-gray` |
-| Gray pointer launch to capture | <= 700 ps | 265.8 ps / 124.1 ps | 281.6 ps / 146.9 ps | `make check-gray` |
+| Gray pointer launch to capture | <= 700 ps | 265.8 ps / 121.6 ps | 281.6 ps / 146.9 ps | `make check-gray` |
 | last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | the same | `make check-latency` on the RTL |
-| SLVT share of cells | <= 35% | 3.6% of 113,608 | 6.8% of 126,967 | `make check-vt-share` |
+| SLVT share of cells | <= 35% | 3.6% of 113,619 | 6.8% of 126,967 | `make check-vt-share` |
 | static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 1.42%, VSS 1.13% | VDD 2.10%, VSS 2.12% | sign-off ir check |
 | outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), release 1.0's die, 67% routed | 328.86 x 219.24 um, 69% routed | sign-off goals, floorplan check |
 | pins and abstract | as planned, and from release 1.1 those of release 1.0 | 1,916 pins with release 1.0's 2,034 shapes, the same size | the same | `make handoff` (comparison with release 1.0's pin list) |
@@ -67,7 +67,7 @@ limitations.
 | coverage of lines and branches | >= 90% | 99.7%, 99.2% | 99.7%, 99.2% | sign-off coverage check |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 25, 18 (pending, DR-25) | 26, 18 | sign-off mutant check |
 | synthesized cells | planned 97,843, corrected from 80,000 | 90,171 | 99,626 | sign-off size check at NUM_CLASSES = 2 |
-| what is open | | the mutant bar (DR-25) and the clock trees' skew (DR-26), in signoff/pending | nothing | design review |
+| what is open | | the mutant bar (DR-25), in signoff/pending | nothing | design review |
 
 Figures with two values are at SS and FF. RTL freeze is declared at commit b78b0ff (see the specification,
 "Planned size and RTL freeze"). The static drop is measured from the bump map that the integration notes give,
