@@ -557,7 +557,9 @@ Sign-off status
 
 Release 2.0 is layout n16, not released. The whole sign-off run w4 on commit 8c3e232 ended in
 ``SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record``: every check passed but the mutant bar, which is listed as pending (DR-25). A release
-takes no pending row, and the release run s6 on the earlier layout n13 failed on that bar alone. It has
+takes no pending row, and the release run s7 on a clean clone of commit 19e68c8 failed on that bar alone, with the
+project's own checks passed on the same layout (the release run s6 on the earlier layout n13 had failed the same
+way). It has
 90,171 synthesized cells, 31,057 scan flops and 113,619 placed cells, 9,674 of them hold buffers and 1,185 spare
 cells. Its views are built by ``make handoff`` into build/handoff.
 

@@ -9,8 +9,10 @@ Release 2.0 is a new build of release 1.2's RTL, at release 1.0's outline, pins 
 spare cells for metal-only fixes. Its layout is n16 (runs/build20.rst), built by ``make gds`` from the sources of
 commit 8c3e232. The whole sign-off run w4 on it ended in ``SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record``
 (runs/signoff_w4.rst): every check passed but the mutant bar, which stands pending (DR-25). A release takes no
-pending row: the release run s6 on the earlier layout n13 failed on that bar alone (runs/signoff_s6.rst), so release
-2.0 is not signed off.
+pending row: the release run s7 (``signoff run signoff/dalkeith_ibuf.toml --release`` on a clean clone of commit
+19e68c8 beside the locked limits, after ``make gds``) ended in ``SIGNOFF FAIL dalkeith_ibuf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults``, and the project's own checks passed on
+the same layout (runs/signoff_s7.rst). The release run s6 on the earlier layout n13 had failed on the same bar
+(runs/signoff_s6.rst). Release 2.0 is not signed off.
 
 What differs from release 1.2
 -----------------------------

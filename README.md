@@ -18,15 +18,16 @@ the macros and on enable registers of 16 bits or more, which leave every cycle t
 lower power and spare cells for metal-only fixes. Its layout is n16 (runs/build20.rst), reproduced from a clean
 clone. The whole sign-off run w4 on n16 ended in `SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record` (runs/signoff_w4.rst). The mutant bar (25 of 30 caught
 against 26 on the gated RTL, DR-25) stands in `signoff/pending`: its survivors need runs that the locked bench does
-not have. A release takes no pending row, so release 2.0 cannot pass its release run until that bar is met, and is
-not released. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
+not have. A release takes no pending row: the release run s7 on a clean clone of commit 19e68c8 ended in
+`SIGNOFF FAIL dalkeith_ibuf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults`, with every other check and the own checks passed (runs/signoff_s7.rst),
+so release 2.0 is not released. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
 | 1.0 | r18, the full flow | 81a55ad | `make gds` | s3, runs/signoff_s3.rst |
 | 1.1 | e5, FRAME_DROPS counts packer losses, an ECO on r18 | 4727db7 | `make eco` | s4, runs/signoff_s4.rst |
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
-| 2.0, not released | n16, a new build of release 1.2's RTL with clock gates and spare cells | | `make gds` on main | whole run w4, runs/signoff_w4.rst; release run s6 on n13 failed on the mutant bar, runs/signoff_s6.rst |
+| 2.0, not released | n16, a new build of release 1.2's RTL with clock gates and spare cells | 19e68c8, failed its release run | `make gds` | s7 failed on the mutant bar alone, runs/signoff_s7.rst (whole run w4, runs/signoff_w4.rst; s6 on n13, runs/signoff_s6.rst) |
 
 The release runs of releases 1.0 to 1.2 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
 limits, and the project's own checks passed on the same layout. The routed picture and the placement picture are
