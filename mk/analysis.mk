@@ -43,7 +43,7 @@ power-analysis-cases:
 	@failed=0; \
 	sed -f tests/cases/power_truncated_table.sed $(POWER_INSTANCES) > $(POWER_BUILD)/cases/power_truncated_table.tsv; \
 	$(call expect_refusal,power_truncated_table,$(call power_analysis,$(POWER_BUILD)/cases/power_truncated_table.tsv)); \
-	sed -f tests/cases/power_hot_macro.sed $(POWER_INSTANCES) > $(POWER_BUILD)/cases/power_hot_macro.tsv; \
+	awk -f tests/cases/power_hot_macro.awk $(POWER_INSTANCES) > $(POWER_BUILD)/cases/power_hot_macro.tsv; \
 	$(call expect_miss,power_hot_macro,$(call power_analysis,$(POWER_BUILD)/cases/power_hot_macro.tsv)); \
 	rm -f $(POWER_BUILD)/cases/*.tsv; exit $$failed
 

@@ -91,8 +91,8 @@ rate.
 The script stops with status 2 on a missing file, a line that it cannot read or a cell that the netlist and the
 power table do not share, and with status 1 when a group, the total, the cell count or the area differs from the
 sign-off's figure by more than 0.5%. ``make power-analysis-cases`` feeds it two tables derived from the run's by
-tests/cases/power_truncated_table.sed (the first 400,000 lines) and tests/cases/power_hot_macro.sed (10 mW more in
-one cell macro):
+tests/cases/power_truncated_table.sed (the first 400,000 lines) and tests/cases/power_hot_macro.awk (10 mW more in
+one cell macro; a sed script with run s5's figures until release 2.0, whose layout n16 it no longer fitted):
 
 .. code-block:: text
 

@@ -136,7 +136,7 @@ Release 1.2 against release 2.0
      - 9,674
    * - flop output inverters
      - 17,113
-     - not counted
+     - 14,292
    * - spare cells
      - 0
      - 1,185
@@ -174,7 +174,9 @@ Release 1.2 against release 2.0
      - 1.36
      - 1.31
 
-Clock and Gray figures are those of the project's reports on n16 (runs/n16_clock_tree.txt,
+Flop output inverters are counted by ``make power-analysis`` on each layout, as for e9: on n16 from run w4's
+power table and n16's netlist, 13,805 flops drive 14,292 output inverters (673.9 um2, 0.83 mW;
+runs/n16_power_analysis.txt). Clock and Gray figures are those of the project's reports on n16 (runs/n16_clock_tree.txt,
 runs/n16_gray_report.txt), hold buffers those of ``make hold-buffers`` (runs/n16_hold_buffers.txt), the threshold
 shares those of ``make check-vt-share`` and ``make check-leakage``. The leakage of the standard cells alone at SS is
 1.12 mW, 0.83 mW of it in the 4,132 SLVT cells; the rest of the sign-off figure is the macros'.

@@ -702,12 +702,15 @@ def main():
                     scan_cells.add(name)
                     front.extend(output_nets(name))
     for name, (cell, pins) in instances.items():
-        if is_buffer(cell) and name not in hold_classes:
+        # a spare buffer has no output net
+        if is_buffer(cell) and name not in hold_classes and "Y" in pins:
             targets = loads[pins["Y"]]
             if targets and all(pin == "SI" for _, pin in targets):
                 scan_cells.add(name)
 
     def port_buffer(name, pins):
+        if "A" not in pins or "Y" not in pins:
+            return False
         if behind_buffers(pins["A"]) in ports["input"]:
             return True
         net = pins["Y"]
