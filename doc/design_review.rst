@@ -6,7 +6,8 @@ The architecture was reviewed before design work by working concrete cases throu
 case, its severity, the fix or the reason for none, and the test or run that covers it. DR-17 to DR-20 come from a
 second review of the revised design, and DR-21 to DR-24 from the review of the release 1.1 change, which worked
 directed cases on the packers and the cell buffer under a waiting write bus. DR-21 to DR-23 are fixed in release 1.2.
-DR-25 and DR-26 were found in the work on release 2.0, by its mutant draw and its clock tree.
+DR-25 and DR-26 were found in the work on release 2.0, by its mutant draw and its clock tree, and DR-27 by the
+depth measurement that followed DR-25.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +196,12 @@ DR-25 and DR-26 were found in the work on release 2.0, by its mutant draw and it
        the workload run, and a fault that only those slots hold (release 2.0's mutant draw 30, take_chain of a slot
        stuck at 1) reaches no pin.
      - minor
-     - None in release 2.0, whose bench is locked. A run that keeps a bank's link writes waiting for more than two
-       slots is needed at the next change of the bench.
-     - mutant draw 30 survives (runs/mutant_survivors.rst, release 2.0); the mutant bar is listed as pending
+     - The race run gains a phase after its existing checks in which egress reads stored long frames one bank at a
+       time while all four ports go on at line rate: every bank holds four writes and stalls for 23 to 36 cycles,
+       where release 1.2's bench reached three on banks 1 to 3 only. Every frame leaves whole. Slot 7 is still not
+       reached, and draw 30 survives; an append cannot reach it (runs/mutant_survivors.rst, section Release 2.0).
+       Fixed.
+     - race (link write buffer phase), ``make check-link-depth`` (runs/link_buffer.rst)
    * - DR-26
      - With 314 clock gates on the core tree, a few gated branches come out up to 50 ps early or late after routing,
        and core_clk misses its skew limit of 60 ps (67.6 ps at SS on layout n13), and on some layouts its insertion
@@ -209,4 +213,12 @@ DR-25 and DR-26 were found in the work on release 2.0, by its mutant draw and it
        now splits such nets on extracted wires (flow/gate_split.tcl), before and after its timing repair: 54.2 ps at
        SS and 40.3 ps at FF on layout n16, scan_clk 57.3 ps. Closed.
      - ``make check-clock-tree`` (runs/build20.rst, section Wide root nets under clock gates)
+   * - DR-27
+     - The specification put the link write buffer's levels at four pending writes (writes ahead of refills) and five
+       (stall of cell writes and dequeues), with eight writes still to come, but the RTL acts at three on the
+       occupancy registered a cycle late, and up to nine writes can still come.
+     - minor
+     - The specification now gives the RTL's levels and the bound of 13 of 16 slots that follows, which the RTL asserts
+       in every bench run. The RTL is unchanged.
+     - every bench run (the RTL's occupancy assertion), ``make check-link-depth`` (runs/link_buffer.rst)
 
