@@ -17,7 +17,17 @@ the same layout (runs/signoff_s7.rst). The release run s6 on the earlier layout 
 What differs from release 1.2
 -----------------------------
 
-* The function is release 1.2's. Every cycle that the bench sees is unchanged, and the bench is release 1.2's.
+* The function is release 1.2's. Every cycle that release 1.2's bench sees is unchanged.
+* The bench's race run gains two phases after its existing checks, which see the same cycles as before; tb/ gains
+  lines only against release 1.2's bench. In the first, egress reads stored long frames one bank at a time while all
+  four ports go on at line rate, so that every bank's link write buffer holds four writes and stalls the cell writes
+  and dequeues (DR-25; runs/link_buffer.rst). In the second, a queue's tail cell is read in each cycle around the
+  commit of the queue's next frame, on every queue. Both check that every frame leaves whole and in order with its
+  flags, the drop counters and an empty store. They catch the mutant of a queue's capture term (draw 6), which
+  release 1.2's bench let survive, and the mutant check now catches 26 of 30 (runs/mutant_survivors.rst, section
+  Release 2.0). ``make check-link-depth``, one of the own checks, measures the depth that each bank reaches.
+* The specification gives the link write buffer's levels as the RTL has them: three pending writes, judged a cycle
+  late, for both the priority over refills and the stall, and at most 13 of the 16 entries in use (DR-27).
 * Each macro clock pin on core_clk is behind a clock gate that passes only the edges at which the macro acts, and
   registers of 16 bits or more that hold through an enable move behind a gate of their enable: 218 gates, 338 in
   all (*dalkeith-ibuf specification* and the release 1.2 power analysis, runs/power_analysis.rst).
@@ -41,7 +51,10 @@ Known limitations of release 2.0
 
 Those of release 1.2 below hold. In addition:
 
-* The mutant check catches 25 of 30 against a bar of 26 on the gated RTL (DR-25, runs/mutant_survivors.rst).
+* Four mutants of the draw survive the bench, each with its argument in *Mutant survivors of run s2*, section
+  Release 2.0: the write bus's first bank and the scan clock mux as before, the packer's entry reset constant, and
+  slot 7 of bank 3's link write buffer, which an append cannot reach. Slots 5 to 13 of the link write buffers are
+  never written in the bench.
 * scan_clk keeps 2.7 ps of its skew limit at SS (57.3 ps against 60), core_clk 5.8 ps: a metal-only ECO that
   touches the tree must keep these figures.
 * The macro clock figures rest on the kit's abstract SRAM models, and are estimates.

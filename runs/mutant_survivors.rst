@@ -111,7 +111,7 @@ flags, counters and the order of frames on each queue were the same in every run
 memories. In the errors run the mutant stalled cell writes and dequeues for 135 cycles against 42, beats inside a
 frame came up to 6 cycles apart instead of 4 with TREADY high, and one frame of tdest 0x18 left after another port's
 frame instead of before it, because the round-robin saw the queues fill in other cycles. The specification allows
-these stalls (five pending writes on a bank stop cell writes and dequeues) and gives no egress cadence that the RTL
+these stalls (pending writes on a bank stop cell writes and dequeues, from three on, DR-27) and gives no egress cadence that the RTL
 itself keeps, so a check that fails here would have to pin this implementation's cycle timing. Left undecided is
 whether some load makes the extra stalls push a frame past the latency bound under load. The latency run keeps one
 frame in the store at a time, where the mutant changed nothing.
@@ -206,25 +206,114 @@ either way.
 Release 2.0
 ===========
 
-Release 2.0's RTL adds the clock gates of the power analysis, and the draw moved with it. The mutant check on the
-gated RTL (``signoff run signoff/dalkeith_ibuf.toml --only mutants``, the same draw in the whole run w1) caught 25
-of 30 mutants and 18 of 20 control mutants, one short of the bar of 26. The item stands in signoff/pending. Draw 7,
-a clock gate's test enable, was set aside by the check's rule.
+Release 2.0's RTL adds the clock gates of the power analysis, and the draw moved with it. On release 1.2's bench the
+mutant check on the gated RTL (``signoff run signoff/dalkeith_ibuf.toml --only mutants``, the same draw in the whole
+runs w1 and w4 and the release run s7) caught 25 of 30 mutants and 18 of 20 control mutants, one short of the bar of
+26.
 
-* Draws 0 (bank_pointer[0] of the write bus stuck at 0), 6 (a queue's capture term stuck at 1, release 1.2's draw
-  7) and 20 (the scan clock mux) survive as in release 1.2, and 102 and 109 among the control mutants are release
-  1.2's 100 and 106.
-* Draw 3 inverts a bit of the FREE constant in the packer's entry reset. It changes only pins of an idle RAM, and
-  release 1.2's check set it aside by that rule. On the larger design the analysis behind the rule did not end
-  within its fixed time of 39 CPU seconds, which the configuration's patience does not lengthen (tried at 5), so
-  the mutant stays a survivor.
-* Draw 30 holds take_chain of slot 7 of bank 3's link write buffer at 1, in the gated slot registers that release
-  2.0 added. The slot then loads on every cycle. No run of the bench fills a bank's link write buffer beyond two
-  slots (slots 2 to 14 are never written in the workload run), so the slot's content is never read. A run that
-  keeps a bank's link writes waiting for more than two slots would catch it. The bench is locked for this release,
-  so that run is not added, and the survivor is a listed weakness of the bench.
+The race run then gained two phases after its existing checks (commit e224433): link writes held waiting on every bank
+until the buffer stalls (DR-25, runs/link_buffer.rst), and a queue's tail cell read in each cycle around the commit of
+the queue's next frame, on all eight queues. On the same draw the mutant check (``signoff run
+signoff/dalkeith_ibuf.toml -j 8 --only lock,design,bench,coverage,mutants``, run f8 on commit 5f1e193) caught 26 of 30
+and 18 of 20, the bars being 26 and 14. The bench and coverage checks passed in the same run, at 99.7% of lines and
+99.2% of branches as before, and the twelve runs took 34.2 s of simulation together. The run failed only on the
+pending row, which nothing failed under any more, and the row was removed.
 
-The design and the draw stay as they are.
+.. list-table:: The draw of release 2.0 on the bench of commit e224433
+   :header-rows: 1
+   :widths: 6 36 18 40
+
+   * - Draw
+     - Mutation
+     - Verdict
+     - Shown by
+   * - 6
+     - ``ibuf_queue.sv:166``, ``link_valid & (link_queue == 5'(q))`` stuck at 1 in the capture term of queue 24 (port
+       3, class 0)
+     - caught by test=race
+     - ``BENCH FAIL at 43666.862 ns: frame with unknown id -1702499812 on port 3 class 0``, in the link write buffer
+       phase
+   * - 0
+     - ``ibuf_cell_write.sv:106``, ``u_buffer.u_cell_write.bank_pointer[0]`` stuck at 0
+     - survivor, egress timing only
+     - as in run s2 (section Bank choice)
+   * - 3
+     - ``ibuf_packer.sv:325``, a constant in ``entry_state[c] <= FREE;`` for entry_error of ``g_port[2]``
+     - survivor, argued equivalent
+     - as in run s2 (section Refused packer entry); the check's analysis of idle RAM pins, which set it aside in
+       release 1.2, does not end within its fixed time on this design
+   * - 20
+     - ``ibuf_clock_mux.sv:16``, scan_clk inverted at pin A1 of ``g_lane[7].u_rx_clock_mux.u_mux``
+     - survivor, shift mode only
+     - as in run s2 (section Scan clock and clock gate)
+   * - 30
+     - ``ibuf_link.sv:240``, ``take_chain`` of slot 7 of bank 3's link write buffer stuck at 1 as the condition of
+       the slot's data select
+     - survivor, argued unreachable
+     - the argument below; the deepest occupancy reached is 4 (runs/link_buffer.rst)
+   * - 7
+     - ``ibuf_clock_gate.sv:8``, a packer word gate's scan enable held at 0
+     - set aside by the check's rule (scan mode)
+     -
+   * - 29
+     - ``ibuf_lane_read.sv:252``, lock_state[0] of lane 6 stuck at 1 in the position logic
+     - proved equivalent by the check
+     -
+   * - 102 (control)
+     - ``ibuf_packer.sv:257``, ``word_q && eof_q`` stuck at 1 for dropping of ``g_port[0]``
+     - survivor, egress timing only
+     - release 1.2's draw 100, as in run s2 (section Rest of a refused frame)
+   * - 109 (control)
+     - ``ibuf_deskew.sv:194``, reset of state of ``g_port[1].u_port.u_deskew`` stuck at 0
+     - survivor, argued equivalent
+     - release 1.2's draw 106, run s2's draw 107 (section Deskew state reset)
+
+Stale head handoff (draw 6)
+---------------------------
+
+A dequeue that egress read while its cell was still the queue's tail carries no next pointer: the queue takes the
+next head from the commit that links a new frame behind that cell. If the commit comes in the cycle after egress took
+the tail, the capture term takes the commit's head at once; if it comes later, the queue marks the tail as taken and
+captures the head when the commit's link write is registered. The mutant captures whatever head was registered in the
+cycle in which egress takes the tail of queue 24, and clears the taken mark, so a later commit is never captured and
+the stale dequeue sets queue 24's head to a cell of another frame.
+
+None of release 1.2's runs reached this case on queue 24: the race run's sweep of a commit against the release of
+tready read the tail long before the next commit, because its four earlier frames had already filled the output
+register, and the whole bench captured a later commit only a few times, on queues 0 and 8. In the stale handoff phase
+four one-cell frames fill the output register and its skid places, a fifth is the tail, and tready rises one beat
+later on each of 12 passes around the sixth frame's commit; every queue captures a later commit 4 to 7 times. A copy
+of the RTL with the mutation fails there too, at pass 20 on port 3 class 0
+(``tkeep 0x0000000000000000 is not a run of ones from bit 0``). In the mutant check the link write buffer phase,
+which comes first in the run, already fails: its traffic makes such captures by chance.
+
+Slot 7 of a link write buffer (draw 30)
+---------------------------------------
+
+The mutant loads slot 7 of bank 3 with the pending chain write's address and entry whenever an append takes the slot,
+so that append is lost and a stale chain write is repeated. Only an append shows it: a push takes its own data first,
+and a chain write loads the same data either way. An append takes the lowest free slot, so slots 0 to 6 must all be
+waiting at that moment. Appends and pushes take the low slots (lowest and next lowest free), chain writes the highest,
+and the buffer drains its lowest waiting slot.
+
+* At an edge at which three or more writes wait while at most two waited at the edge before (the first edge below),
+  at most four of them lie in the low slots: two from before, and an append and a push that arrive together. Every
+  append that comes while writes are stalled belongs to the window of such an edge.
+* The stall takes effect at the next edge, and no cell write or dequeue enters the update pipeline after it. At most
+  five events are then still in the pipeline, and each writes at most one low slot: an enqueue of a cell other than a
+  frame's first makes one append, a dequeue or a refused cell one push, and a commit's chain write goes high. If an
+  append and a push both arrived at the first edge, only the four later events remain.
+* The writes of these events arrive in the four edges after the first, appends three edges after the event entered
+  and pushes four. Once three writes wait, refills wait too, and head reads take the port at most every other cycle
+  (egress reads a cell at most every two cycles), so the buffer drains in at least one of any two cycles.
+
+For the append to find slots 0 to 6 waiting, seven low writes must wait before it, all of them of bank 3. With four at
+the first edge, the three that follow and the append itself are the last four events; they arrive in the three edges
+after the first and the fourth, and the two cycles between the second and fourth edges drain at least one. With three
+at the first edge, the five events give at most four more before the append, and the same two cycles drain one. The
+count therefore reaches six at most, and slot 7 is never loaded by an append. The argument counts the pipeline's
+stages from the RTL and the specification's latency table, and has not been run as a proof. The bench reached four
+waiting writes on every bank (runs/link_buffer.rst).
 
 Bench run time
 ==============
