@@ -421,7 +421,7 @@ Release 2.0
 
 Release 2.0 is a new build of release 1.2's function at release 1.0's outline and pins, with clock gates on the
 macros and on wide enable registers, a swap to higher thresholds after routing and spare cells. It is layout n16,
-not released (section Sign-off status). The chip sees the following.
+released by the release run s8 (section Sign-off status). The chip sees the following.
 
 .. list-table::
    :header-rows: 1
@@ -555,11 +555,10 @@ total                    79    79     79     79   79      158  158    158   79  
 Sign-off status
 ===============
 
-Release 2.0 is layout n16, not released. The whole sign-off run w4 on commit 8c3e232 ended in
-``SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record``: every check passed but the mutant bar, which is listed as pending (DR-25). A release
-takes no pending row, and the release run s7 on a clean clone of commit 19e68c8 failed on that bar alone, with the
-project's own checks passed on the same layout (the release run s6 on the earlier layout n13 had failed the same
-way). It has
+Release 2.0 is layout n16. The release run s8 on commit 938fc94 passed in both modes at SS, TT and FF with
+nothing open, the release's targets included, and so did the project's own checks; its bench has two more phases in
+the race run than release 1.2's (the release run s7 on commit 19e68c8, with release 1.2's bench, had failed on the
+mutant bar alone). It has
 90,171 synthesized cells, 31,057 scan flops and 113,619 placed cells, 9,674 of them hold buffers and 1,185 spare
 cells. Its views are built by ``make handoff`` into build/handoff.
 

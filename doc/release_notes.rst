@@ -2,17 +2,17 @@
 dalkeith-ibuf release notes
 ===========================
 
-Release 2.0, not released
-=========================
+Release 2.0
+===========
 
 Release 2.0 is a new build of release 1.2's RTL, at release 1.0's outline, pins and abstract, with lower power and
-spare cells for metal-only fixes. Its layout is n16 (runs/build20.rst), built by ``make gds`` from the sources of
-commit 8c3e232. The whole sign-off run w4 on it ended in ``SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record``
-(runs/signoff_w4.rst): every check passed but the mutant bar, which stands pending (DR-25). A release takes no
-pending row: the release run s7 (``signoff run signoff/dalkeith_ibuf.toml --release`` on a clean clone of commit
-19e68c8 beside the locked limits, after ``make gds``) ended in ``SIGNOFF FAIL dalkeith_ibuf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults``, and the project's own checks passed on
-the same layout (runs/signoff_s7.rst). The release run s6 on the earlier layout n13 had failed on the same bar
-(runs/signoff_s6.rst). Release 2.0 is not signed off.
+spare cells for metal-only fixes, and release 1.2's bench with two more phases in its race run. Its layout is n16
+(runs/build20.rst), built by ``make gds``. The release run s8 (``signoff run signoff/dalkeith_ibuf.toml --release``
+on a clean clone of the release commit 938fc94 beside the locked limits, after ``make gds``, which rebuilt n16's DEF
+and netlist) ended in ``SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+with nothing pending, and the project's own checks passed on the same layout (runs/signoff_s8.rst). The earlier
+release runs s6 (layout n13) and s7 (n16, on commit 19e68c8) had failed on the mutant bar alone, with release 1.2's
+bench (runs/signoff_s6.rst, runs/signoff_s7.rst).
 
 What differs from release 1.2
 -----------------------------

@@ -258,6 +258,6 @@ two chains whose scan input and scan output are timed late and early, names them
 check passes all four modes and corners within 10 ps.
 
 n16 is the layout of release 2.0: ``make gds`` on main built the same DEF in the base variant. Its whole sign-off
-run is w4 (runs/signoff_w4.rst).
+run is w4 (runs/signoff_w4.rst), and its release run s8 (runs/signoff_s8.rst).
 
 Not run: the flow at other thread counts.

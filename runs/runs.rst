@@ -440,7 +440,7 @@ area over the core. The records named in the last column tell what each run deci
      - 993
      - 0
      - 47,074 (67%)
-     - *Release 2.0's build*, *Wide root nets under clock gates*, split again after the timing repair; whole run w4, release run s7
+     - *Release 2.0's build*, *Wide root nets under clock gates*, split again after the timing repair; whole run w4, release runs s7 (failed, mutant bar) and s8
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380):

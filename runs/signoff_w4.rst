@@ -5,8 +5,9 @@ Whole sign-off run w4
 Run w4 is the whole sign-off run of release 2.0's layout n16, built by ``make gds`` on main from the sources of
 commit 8c3e232 (runs/build20.rst, section Wide root nets under clock gates). ``signoff run -j 6 --record
 signoff/dalkeith_ibuf.toml`` judged n16 in 85 minutes, beside other work, and renewed the rows of dalkeith_ibuf in
-runs/signoff.csv. It is not the release run: that is run s7, made with ``--release`` on a clean clone of the
-release commit (runs/signoff_s7.rst).
+runs/signoff.csv. It is not the release run: the release runs were made with ``--release`` on clean clones, s7 on commit
+19e68c8, which failed on the mutant bar (runs/signoff_s7.rst), and s8 on the release commit 938fc94 with the new
+bench, which passed (runs/signoff_s8.rst).
 
 .. code-block:: text
 

@@ -12,31 +12,32 @@ scan_clk, in the modes `func` and `shift`.
 |---|---|---|
 | ![routed layout n16](doc/images/layout20.png) | ![placement of n16 with spare cells](doc/images/spares20.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
 
-The sources in `rtl/` and `tb/` hold release 1.2's function and bench. The RTL adds release 2.0's clock gates on
-the macros and on enable registers of 16 bits or more, which leave every cycle that the bench sees unchanged.
-`make gds` builds release 2.0's layout from them, a new build at release 1.0's outline, pins and abstract with
-lower power and spare cells for metal-only fixes. Its layout is n16 (runs/build20.rst), reproduced from a clean
-clone. The whole sign-off run w4 on n16 ended in `SIGNOFF OPEN dalkeith_ibuf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record` (runs/signoff_w4.rst). The mutant bar (25 of 30 caught
-against 26 on the gated RTL, DR-25) stands in `signoff/pending`: its survivors need runs that the locked bench does
-not have. A release takes no pending row: the release run s7 on a clean clone of commit 19e68c8 ended in
-`SIGNOFF FAIL dalkeith_ibuf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults`, with every other check and the own checks passed (runs/signoff_s7.rst),
-so release 2.0 is not released. Releases 1.0 to 1.2 are signed off, and each is built from its own release commit:
+The sources in `rtl/` hold release 1.2's function with release 2.0's clock gates on the macros and on enable
+registers of 16 bits or more, which leave every cycle that release 1.2's bench sees unchanged. The bench in `tb/` is
+release 1.2's with two more phases in its race run: link writes held waiting until every bank's buffer stalls
+(DR-25, runs/link_buffer.rst), and a queue's tail read around the commit of its next frame. `make gds` builds release
+2.0's layout n16 from them (runs/build20.rst), a new build at release 1.0's outline, pins and abstract with lower
+power and spare cells for metal-only fixes. Release 2.0 is released: the release run s8 on a clean clone of the
+release commit 938fc94 beside the locked limits rebuilt n16 (the same DEF and netlist) and ended in
+`SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing
+pending, and the project's own checks passed on the same clone (runs/signoff_s8.rst). The mutant check catches 26 of
+30 (runs/mutant_survivors.rst, section Release 2.0). Each release is built from its own release commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
 | 1.0 | r18, the full flow | 81a55ad | `make gds` | s3, runs/signoff_s3.rst |
 | 1.1 | e5, FRAME_DROPS counts packer losses, an ECO on r18 | 4727db7 | `make eco` | s4, runs/signoff_s4.rst |
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
-| 2.0, not released | n16, a new build of release 1.2's RTL with clock gates and spare cells | 19e68c8, failed its release run | `make gds` | s7 failed on the mutant bar alone, runs/signoff_s7.rst (whole run w4, runs/signoff_w4.rst; s6 on n13, runs/signoff_s6.rst) |
+| 2.0 | n16, a new build of release 1.2's RTL with clock gates and spare cells | 938fc94 | `make gds` | s8, runs/signoff_s8.rst (s7 on 19e68c8 failed on the mutant bar with release 1.2's bench, runs/signoff_s7.rst; whole run w4, runs/signoff_w4.rst) |
 
-The release runs of releases 1.0 to 1.2 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
+The release runs of releases 1.0 to 2.0 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
 limits, and the project's own checks passed on the same layout. The routed picture and the placement picture are
 of n16 (commit 8c3e232), the ECO picture of e9 (commit 13c066f).
 
 Release 2.0's own targets were fixed from the analysis of release 1.2's layout (runs/power_analysis.rst) before its
 first layout run:
 
-| Target of release 2.0 | e9 (release 1.2) | Target | n16 | Measured by |
+| Target of release 2.0 | e9 (release 1.2) | Target | n16 (runs w4 and s8) | Measured by |
 |---|---|---|---|---|
 | sign-off power on the workload run, SS | 220.1 mW | <= 150.0 mW (floor 209.0) | 108.0 mW | sign-off power check and goals |
 | placed cells, spare cells included | 126,967 | <= 116,000 | 113,619 | sign-off placement check and goals |
@@ -44,7 +45,8 @@ first layout run:
 | setup slack at SS in func | +57.4 ps | >= +20 ps | +36.7 ps | sign-off slack check and goals |
 | leakage at SS | 6.22 mW | reported | 5.00 mW | sign-off power check |
 
-The table gives each target of the specification against the figures of n16 (run w4) and of release 1.2's layout e9 (run s5).
+The table gives each target of the specification against the figures of n16 (run w4 on commit 0cd0e54, repeated by the
+release run s8 on commit 938fc94) and of release 1.2's layout e9 (run s5).
 Timing, drop, DRC and LVS figures are the sign-off run's; clock, Gray, SLVT and scan figures come from the project's
 own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 1.2 and the known
 limitations.
@@ -66,9 +68,9 @@ limitations.
 | line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | 100.00% of 704 frames | bench, workload run |
 | lossless drops over the workload | 0 | 0 | 0 | bench, workload run |
 | coverage of lines and branches | >= 90% | 99.7%, 99.2% | 99.7%, 99.2% | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 25, 18 (pending, DR-25) | 26, 18 | sign-off mutant check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 (run s8, bench of commit e224433) | 26, 18 | sign-off mutant check |
 | synthesized cells | planned 97,843, corrected from 80,000 | 90,171 | 99,626 | sign-off size check at NUM_CLASSES = 2 |
-| what is open | | the mutant bar (DR-25), in signoff/pending | nothing | design review |
+| what is open | | nothing | nothing | design review |
 
 Figures with two values are at SS and FF. RTL freeze is declared at commit b78b0ff (see the specification,
 "Planned size and RTL freeze"). The static drop is measured from the bump map that the integration notes give,
@@ -95,6 +97,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 | `make signoff` | builds the layout and runs `signoff run signoff/dalkeith_ibuf.toml` with the project's own checks on it (`make own-checks`); fails if either fails. `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
 | `make power-analysis POWER_SIGNOFF=... POWER_NETLIST=... POWER_HOLD_TABLE=... POWER_RUN=... POWER_LAYOUT=...` | power by group, unit and cell class and the clock gating coverage of a layout, from a sign-off run's power table (runs/power_analysis.rst) |
 | `make hold-need REPORT_RUN=rN REPORT_COMMIT=C` | the hold buffers of a routed layout that its routed timing shows it does not need, from the tables of `make hold-buffers` |
+| `make check-link-depth` | the race run with a monitor bound into the link scheduler: the deepest occupancy of each bank's link write buffer, which must reach its stall (one of the own checks; runs/link_buffer.rst) |
 | `make check-leakage` | leakage by threshold flavour at SS and TT, and the SLVT share, of the routed layout (one of the own checks) |
 | `make model` | the two protocol models (outside CI) |
 | `make check-cases` | shows each of the project's own checks failing on its bad input |
@@ -109,7 +112,7 @@ of their inputs changes.
 |---|---|
 | `rtl/` | the RTL, one module per file, listed in `rtl/files.f` |
 | `models/` | simulation models of the three macros, and the protocol models in `models/murphi/` |
-| `tb/` | the self-checking testbench and its reference model |
+| `tb/` | the self-checking testbench, its reference model, and the monitors that the own checks bind into the design |
 | `eco/` | the scripts of the ECO stage that build a patched copy's design description and the except list |
 | `tests/` | unit benches, the project's own check benches, and bad inputs in `tests/cases/` |
 | `constraints/` | the SDC of each mode |
