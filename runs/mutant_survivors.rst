@@ -219,6 +219,20 @@ and 18 of 20, the bars being 26 and 14. The bench and coverage checks passed in 
 99.2% of branches as before, and the twelve runs took 34.2 s of simulation together. The run failed only on the
 pending row, which nothing failed under any more, and the row was removed.
 
+The bench against release 1.2's (tb/ at commit 01c942f, unchanged up to a7d7625): ``git diff 01c942f -- tb/``
+removes no line and adds 183 in three places.
+
+* tb/dalkeith_ibuf_tb.sv, after the task run_backpressure: the two new tasks run_link_buffer and run_stale_handoff
+  (85 lines).
+* tb/dalkeith_ibuf_tb.sv, the race run's process: after ``run_backpressure();`` the four lines ``next_part();
+  run_link_buffer(); next_part(); run_stale_handoff();``, before ``finish_run();``.
+* tb/ibuf_link_depth.sv, a new file: the monitor of ``make check-link-depth``, which the sign-off bench does not
+  compile into any run.
+
+No earlier stimulus or check moved: every other run is as it was, and the race run's own phases and the backpressure
+phase run first and see the cycles that they saw before. Only the run's closing drain and leak check
+(``finish_run``), which end every run, now come after the new phases. The bench's figures are unchanged.
+
 .. list-table:: The draw of release 2.0 on the bench of commit e224433
    :header-rows: 1
    :widths: 6 36 18 40

@@ -139,4 +139,7 @@ modes and corners, loss watch, drop saturation, and the new link depth check, in
 1,916 pins (2,034 shapes) equal to release 1.0's. The integration notes are unchanged: the layout, the spare list and
 the views are n16's.
 
+A CI trial (``.ci/run`` with an empty HOME on a clean clone of commit 9aa091a, which records this run) passed in
+20.8 minutes, its mutant check with the same figures.
+
 Not run: the flow at other thread counts.
