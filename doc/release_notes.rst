@@ -25,7 +25,8 @@ What differs from release 1.2
   commit of the queue's next frame, on every queue. Both check that every frame leaves whole and in order with its
   flags, the drop counters and an empty store. They catch the mutant of a queue's capture term (draw 6), which
   release 1.2's bench let survive, and the mutant check now catches 26 of 30 (runs/mutant_survivors.rst, section
-  Release 2.0). ``make check-link-depth``, one of the own checks, measures the depth that each bank reaches.
+  Release 2.0). ``make check-link-depth``, one of the own checks, measures the depth that each bank reaches, and
+  ``make check-handoff-watch`` (added after the release run) shows that every queue meets the handoff case.
 * The specification gives the link write buffer's levels as the RTL has them: three pending writes, judged a cycle
   late, for both the priority over refills and the stall, and at most 13 of the 16 entries in use (DR-27).
 * Each macro clock pin on core_clk is behind a clock gate that passes only the edges at which the macro acts, and

@@ -48,10 +48,10 @@ layout_session = CHECK_LEFS="$(check_lefs)" CHECK_LIBS="$(call check_libs,$(call
   timeout $(CHECK_SECONDS) $(CHECK_SESSION) scripts/$(1).tcl > $(6) 2>&1
 
 .PHONY: own-checks check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift check-cases \
-  check-loss-watch check-drop-saturation check-link-depth
+  check-loss-watch check-drop-saturation check-link-depth check-handoff-watch
 
 own_checks = check-clock-tree check-gray check-latency check-vt-share check-leakage check-xcheck check-scan-shift \
-  handoff-check check-loss-watch check-drop-saturation check-link-depth
+  handoff-check check-loss-watch check-drop-saturation check-link-depth check-handoff-watch
 
 # every check runs, and the first miss does not hide the others
 own-checks:
@@ -115,6 +115,11 @@ check-loss-watch:
 check-link-depth:
 	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) TB_DIR=$(CHECK_TB_DIR) scripts/link_depth.sh $(CHECK_BUILD)/link_depth
 
+# the race run of the bench with a monitor bound into the class queues: on every queue, a dequeue of the tail cell
+# must meet a commit that passes it, and take the next head from the commit's handoff
+check-handoff-watch:
+	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) TB_DIR=$(CHECK_TB_DIR) scripts/handoff_watch.sh $(CHECK_BUILD)/handoff_watch
+
 # FRAME_DROPS at the top of its range, with two or three losses of one port in a cycle
 check-drop-saturation:
 	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) scripts/drop_saturation.sh $(CHECK_BUILD)/drop_saturation
@@ -142,6 +147,7 @@ check-cases:
 	$(call expect_miss,lef_moved_pin,python3 scripts/lef_compare.py tests/cases/release10_abstract.pins $(CHECK_BUILD)/cases/lef_moved_pin.lef --report $(CHECK_BUILD)/cases/lef_moved_pin.rpt); \
 	$(call expect_miss,loss_watch_one_attempt,SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) TB_DIR=$(CHECK_TB_DIR) scripts/loss_watch.sh $(CHECK_BUILD)/cases/loss_watch $$(cat tests/cases/loss_watch_one_attempt.args)); \
 	$(call expect_miss,link_depth_workload,SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) TB_DIR=$(CHECK_TB_DIR) scripts/link_depth.sh $(CHECK_BUILD)/cases/link_depth $$(cat tests/cases/link_depth_workload.args)); \
+	$(call expect_miss,handoff_watch_workload,SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) TB_DIR=$(CHECK_TB_DIR) scripts/handoff_watch.sh $(CHECK_BUILD)/cases/handoff_watch $$(cat tests/cases/handoff_watch_workload.args)); \
 	mkdir -p $(CHECK_BUILD)/cases/drop_saturation_wrap; \
 	sed -f tests/cases/drop_saturation_wrap.sed rtl/ibuf_admit.sv > $(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv; \
 	sed 's#^.*/ibuf_admit.sv$$#$(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv#' $(CHECK_RTL_LIST) > $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f; \

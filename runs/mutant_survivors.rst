@@ -294,9 +294,14 @@ the stale dequeue sets queue 24's head to a cell of another frame.
 
 None of release 1.2's runs reached this case on queue 24: the race run's sweep of a commit against the release of
 tready read the tail long before the next commit, because its four earlier frames had already filled the output
-register, and the whole bench captured a later commit only a few times, on queues 0 and 8. In the stale handoff phase
+register. ``make check-handoff-watch`` (scripts/handoff_watch.sh, with the monitor tb/ibuf_handoff_watch.sv bound
+into the class queues) counts the dequeues of a tail cell that a commit to the queue passed; on release 1.2's bench it
+found eight in the twelve runs: four on queue 0 in the workload run, three on queue 8 in the errors and resets runs
+and one on queue 16 in the resets run, none in the race run. In the stale handoff phase
 four one-cell frames fill the output register and its skid places, a fifth is the tail, and tready rises one beat
-later on each of 12 passes around the sixth frame's commit; every queue captures a later commit 4 to 7 times. A copy
+later on each of 12 passes around the sixth frame's commit. In the new race run every queue meets the case 4 to 7
+times, about half of them through the capture register and half in the cycle of the capture, and the own check
+requires it on every queue (it misses on the workload run, case handoff_watch_workload of ``make check-cases``). A copy
 of the RTL with the mutation fails there too, at pass 20 on port 3 class 0
 (``tkeep 0x0000000000000000 is not a run of ones from bit 0``). In the mutant check the link write buffer phase,
 which comes first in the run, already fails: its traffic makes such captures by chance.

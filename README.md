@@ -98,6 +98,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 | `make power-analysis POWER_SIGNOFF=... POWER_NETLIST=... POWER_HOLD_TABLE=... POWER_RUN=... POWER_LAYOUT=...` | power by group, unit and cell class and the clock gating coverage of a layout, from a sign-off run's power table (runs/power_analysis.rst) |
 | `make hold-need REPORT_RUN=rN REPORT_COMMIT=C` | the hold buffers of a routed layout that its routed timing shows it does not need, from the tables of `make hold-buffers` |
 | `make check-link-depth` | the race run with a monitor bound into the link scheduler: the deepest occupancy of each bank's link write buffer, which must reach its stall (one of the own checks; runs/link_buffer.rst) |
+| `make check-handoff-watch` | the race run with a monitor bound into the class queues: on every queue a dequeue of the tail cell that a commit passes, which takes the next head from the commit's handoff (one of the own checks) |
 | `make check-leakage` | leakage by threshold flavour at SS and TT, and the SLVT share, of the routed layout (one of the own checks) |
 | `make model` | the two protocol models (outside CI) |
 | `make check-cases` | shows each of the project's own checks failing on its bad input |
