@@ -254,11 +254,13 @@ in which m_axis_tready is high.
 A giant leaves with the cells stored up to the word in which its length passed MAX_FRAME, at most 24, as given in
 *dalkeith-ibuf specification*, section Decode and framing. A frame cut at a lossless limit leaves with the cells
 stored before the refusal. A lossy frame refused on its first cell
-never appears.
+never appears. A frame cut by a loss of alignment leaves with TUSER, and its last words and its class are free,
+because the blocks that the port reads before it finds the loss need not be the link's.
 
-Egress serves ports by round-robin among those with a committed frame, and within the chosen port its classes by
-round-robin, one whole frame a turn. The latency bound, its form at the pins and the wait under load are given in
-*dalkeith-ibuf specification*, section Egress and latency.
+Egress serves ports by round-robin among those with a queue that can be picked, and within the chosen port the classes
+whose queue can be picked by round-robin, one whole frame a turn. A queue can be picked while it is non-empty and does
+not wait for the dequeue of its previous frame's last cell. The latency bound, its form at the pins, the rate of a
+single queue and the wait under load are given in *dalkeith-ibuf specification*, section Egress and latency.
 
 Pause outputs
 =============
@@ -437,10 +439,11 @@ The registers are reset by core_rst_n only. Bits not listed read 0.
      - RO, any write clears
      - frames of the class refused or cut by admission, saturating
 
-A read returns the stored value, so a clamped write reads back clamped. XOFF, XON and LIMIT act only on lossless
-classes and GUARANTEE only on lossy ones, but all fields can be written and read whatever the class kind. The block
-does not check that thresholds are consistent. POOL_LIMIT must satisfy the rule in *dalkeith-ibuf specification*,
-section Shared-pool limit, or a lossless class can find no free cell below its limit.
+A read returns the stored value, so a clamped write reads back clamped. Bits above a field are dropped before the
+clamp, so 0x800 written to MAX_FRAME stores 0 and 0x10000 written to MARKER_SPACING stores 128. XOFF, XON and LIMIT
+act only on lossless classes and GUARANTEE only on lossy ones, but all fields can be written and read whatever the
+class kind. The block does not check that thresholds are consistent. POOL_LIMIT must satisfy the rule in
+*dalkeith-ibuf specification*, section Shared-pool limit, or a lossless class can find no free cell below its limit.
 
 FRAME_DROPS counts, exactly once, each frame of the port that arrives with a start and does not leave the block
 whole. A frame that admission or the packer cuts after some of its cells were admitted also leaves, truncated and
@@ -484,9 +487,10 @@ with TUSER and are not counted. A giant that ends on its held cell at MAX_FRAME 
 even when the packer had no register for its next word.
 
 Around a loss of alignment this balance can fail by a few frames. The descrambler keeps its history across the
-loss, so the first block after the port aligns again can decode as a start. The frame that it opens is delivered with
-TUSER, or, when it has no bytes, counted in FRAME_DROPS, although the link partner never sent it. A host that
-reconciles the counts should clear FRAME_DROPS after the port reports alignment again.
+loss and starts from zero after a core reset, so the first block after every alignment, the first after a reset
+included, can decode as a start. The frame that it opens is delivered with TUSER, or, when it has no bytes, counted in
+FRAME_DROPS, although the link partner never sent it. A host that reconciles the counts should clear FRAME_DROPS after
+the port reports alignment again.
 
 A refusal can reach the packer late while the write bus waits for a free cell. From release 1.2 the packer holds a
 frame's first cell until admission has decided every earlier cell of its port, so the refusal always meets the
@@ -510,6 +514,9 @@ Concurrent events
    * - a threshold or configuration write and traffic that uses it
      - an event that reaches the update pipeline in the cycle that the write takes effect, or in the next, may use
        either value. Later events use the new value. No count is changed by the write
+   * - a MAX_FRAME write and a frame that arrives
+     - the frame is judged against the value in force at its first word. A frame whose first word reaches the
+       classifier in the cycle that the write takes effect, or in the next, may use either value
    * - a drop counter clear and a drop counted in the same cycle
      - clear, then count. The counter reads 1, or for FRAME_DROPS the number of the port's losses counted in that
        cycle
