@@ -121,17 +121,18 @@ module ibuf_ahb (
   end
 
   // crossing to core_clk
-  // these flops have no reset and load only with a new request, so that an hresetn in mid-handshake
-  // leaves the core to finish the access with the values that were launched
+  // These flops have no reset and load at every launch, even in the edge at which hresetn arrives. The reset
+  // is asynchronous and reaches request and these flops at different times, so a load that waited for it could
+  // raise request over the previous access's address and data.
   always_ff @(posedge hclk) begin
-    if (~ahb_reset & launch) begin
+    if (launch) begin
       request_addr <= phase_addr;
       request_write <= phase_write;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (~ahb_reset & launch & phase_write) begin
+    if (launch & phase_write) begin
       request_wdata <= hwdata;
     end
   end
