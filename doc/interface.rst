@@ -347,7 +347,7 @@ The registers are reset by core_rst_n only. Bits not listed read 0.
      - [15:0]
      - 0
      - RO, W1C
-     - bit n set when lane n's store was full and a block was lost. Sticky
+     - bit n set when lane n's store was full and a block was lost. Sticky, and 0 while lane n is in reset
    * - 0x01C
      - POOL_COUNT
      - [10:0]

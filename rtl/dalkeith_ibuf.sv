@@ -190,6 +190,7 @@ module dalkeith_ibuf
       .blk_ready       (blk_ready[4*p +: 4]),
       .lane_locked     (lane_locked[4*p +: 4]),
       .lane_level      (lane_level[28*p +: 28]),
+      .marker_spacing  (marker_spacing),
       .max_frame       (max_frame),
       .default_class   (default_class[3*p +: 3]),
       .pcp_map         (pcp_map[24*p +: 24]),

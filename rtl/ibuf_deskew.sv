@@ -9,6 +9,7 @@ module ibuf_deskew (
   output logic [3:0]   blk_ready,
   input  logic [3:0]   lane_locked,
   input  logic [27:0]  lane_level,
+  input  logic [15:0]  marker_spacing,
   output logic         valid,
   output logic [1:0]   sync,
   output logic [63:0]  payload,
@@ -19,6 +20,7 @@ module ibuf_deskew (
 
   // 36 blocks behind the held marker, plus the marker itself
   localparam logic [6:0] SKEW_LEVEL = 7'd38;
+  localparam logic [15:0] MIN_SPACING = 16'd128;
 
   localparam logic [1:0] DRAIN = 2'd0;
   localparam logic [1:0] HUNT = 2'd1;
@@ -51,6 +53,11 @@ module ibuf_deskew (
   logic        settled;
   logic        current_valid;
   logic        current_marker;
+  logic [15:0] row;
+  logic [15:0] row_next;
+  logic        row_start;
+  logic        due;
+  logic        out_of_turn;
   logic        group_ok;
   logic        send;
   logic        lost;
@@ -95,6 +102,9 @@ module ibuf_deskew (
 
   assign current_valid = |(blk_valid & current);
   assign current_marker = |(blk_marker & current);
+
+  // a marker where none is due, or any other block where one is due
+  assign out_of_turn = current_marker ? ((turn != 2'd0) || !due) : due;
   assign group_ok = all_held && (&same_lane);
 
   // the checks over all four lanes are taken from the cycle before, because a held lane does not move
@@ -132,6 +142,7 @@ module ibuf_deskew (
     blk_ready = 4'b0000;
     send = 1'b0;
     lost = 1'b0;
+    row_start = 1'b0;
     turn_next = turn;
     current_next = current;
     case (state)
@@ -149,6 +160,7 @@ module ibuf_deskew (
           blk_ready = 4'b1111;
           if (distinct_q) begin
             state_next = ALIGNED;
+            row_start = 1'b1;
             turn_next = 2'd0;
             current_next = order_q[0];
           end
@@ -164,13 +176,14 @@ module ibuf_deskew (
         if (!all_locked) begin
           state_next = DRAIN;
           lost = 1'b1;
+        end else if (current_valid && out_of_turn) begin
+          state_next = HUNT;
+          lost = 1'b1;
         end else if (current_valid && current_marker) begin
-          if (turn != 2'd0) begin
-            state_next = HUNT;
-            lost = 1'b1;
-          end else if (settled) begin
+          if (settled) begin
             if (group_ok_q) begin
               blk_ready = 4'b1111;
+              row_start = 1'b1;
             end else begin
               state_next = HUNT;
               lost = 1'b1;
@@ -199,6 +212,28 @@ module ibuf_deskew (
       state <= state_next;
       turn <= turn_next;
       current <= current_next;
+    end
+  end
+
+  // Rows since the last marker row. The compare is registered from the next count, since it would otherwise lie
+  // on the path from the lanes' flags to their ready.
+  always_comb begin
+    if (row_start) begin
+      row_next = 16'd1;
+    end else if (send && (turn == 2'd3)) begin
+      row_next = row + 16'd1;
+    end else begin
+      row_next = row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row <= '0;
+      due <= 1'b0;
+    end else begin
+      row <= row_next;
+      due <= (row_next >= marker_spacing) && (row_next >= MIN_SPACING);
     end
   end
 

@@ -35,6 +35,7 @@ module ibuf_lane (
   logic         clear_pending;
   logic         clear_start;
   logic         lane_active_synced;
+  logic         overflow_synced;
 
   ibuf_lane_write u_write (
     .clk                    (rxclk),
@@ -106,8 +107,11 @@ module ibuf_lane (
     .clk      (core_clk),
     .rst      (core_rst),
     .data_in  (overflow),
-    .data_out (lane_overflow)
+    .data_out (overflow_synced)
   );
+
+  // the sticky flop keeps whatever it held when rxclk stopped in reset, so it is not shown until the lane is out
+  assign lane_overflow = overflow_synced & ~lane_in_reset;
 
   ibuf_sync #(
     .WIDTH  (1),

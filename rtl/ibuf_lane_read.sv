@@ -223,7 +223,8 @@ module ibuf_lane_read (
     end
   end
 
-  assign expected = (position == spacing);
+  // a count already past a lowered spacing is due at once
+  assign expected = (position >= spacing);
   assign lane_ok = blk_marker && (blk_marker_lane == lock_lane);
 
   ibuf_clock_gate u_gate_lock (

@@ -13,6 +13,7 @@ module ibuf_port #(
   output logic [3:0]   blk_ready,
   input  logic [3:0]   lane_locked,
   input  logic [27:0]  lane_level,
+  input  logic [15:0]  marker_spacing,
 
   // configuration and status
   input  logic [10:0]  max_frame,
@@ -67,6 +68,7 @@ module ibuf_port #(
     .blk_ready       (blk_ready),
     .lane_locked     (lane_locked),
     .lane_level      (lane_level),
+    .marker_spacing  (marker_spacing),
     .valid           (deskew_valid),
     .sync            (deskew_sync),
     .payload         (deskew_payload),
