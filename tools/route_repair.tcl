@@ -26,7 +26,7 @@ if {$::gate_split_count > 0} {
     -repair_args {-skip_last_gasp}
 }
 
-# Cells with slack to spare go to higher thresholds, in both modes, on wires extracted again: the repair leaves
-# working parasitics behind, on which the swap's margin came out 7 ps short in the final report.
-extract_parasitics {*}$extraction
+# Cells with slack to spare go to higher thresholds, in both modes, timed on the routed wires extracted here for
+# the timer, since the repair leaves its own working parasitics behind.
+extract_parasitics -for_timing {*}$extraction
 source $::env(IBUF_FLOW)/vt_swap.tcl
