@@ -20,7 +20,6 @@ module ibuf_deskew (
 
   // 36 blocks behind the held marker, plus the marker itself
   localparam logic [6:0] SKEW_LEVEL = 7'd38;
-  localparam logic [15:0] MIN_SPACING = 16'd128;
 
   localparam logic [1:0] DRAIN = 2'd0;
   localparam logic [1:0] HUNT = 2'd1;
@@ -233,7 +232,7 @@ module ibuf_deskew (
       due <= 1'b0;
     end else begin
       row <= row_next;
-      due <= (row_next >= marker_spacing) && (row_next >= MIN_SPACING);
+      due <= (row_next >= marker_spacing);
     end
   end
 
