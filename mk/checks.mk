@@ -48,10 +48,10 @@ layout_session = CHECK_LEFS="$(check_lefs)" CHECK_LIBS="$(call check_libs,$(call
   timeout $(CHECK_SECONDS) $(CHECK_SESSION) scripts/$(1).tcl > $(6) 2>&1
 
 .PHONY: own-checks check-clock-tree check-gray check-latency check-vt-share check-xcheck check-scan-shift check-cases \
-  check-loss-watch check-drop-saturation check-link-depth check-handoff-watch
+  check-loss-watch check-drop-saturation check-link-depth check-handoff-watch check-ahb-reset-skew
 
 own_checks = check-clock-tree check-gray check-latency check-vt-share check-leakage check-xcheck check-scan-shift \
-  handoff-check check-loss-watch check-drop-saturation check-link-depth check-handoff-watch
+  handoff-check check-loss-watch check-drop-saturation check-link-depth check-handoff-watch check-ahb-reset-skew
 
 # every check runs, and the first miss does not hide the others
 own-checks:
@@ -124,6 +124,11 @@ check-handoff-watch:
 check-drop-saturation:
 	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) scripts/drop_saturation.sh $(CHECK_BUILD)/drop_saturation
 
+# two AHB slaves whose hresetn arrives one hclk cycle apart, the edge swept over three accesses: whenever one raises
+# request, the other's crossing registers must hold the launched access
+check-ahb-reset-skew:
+	SIMULATE=$(SIMULATE) RTL_LIST=$(CHECK_RTL_LIST) scripts/ahb_reset_skew.sh $(CHECK_BUILD)/ahb_reset_skew
+
 # Each check must miss on its bad input in tests/cases (status 1), not merely fail to run (status 2).
 expect_miss = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$$?; \
   if [ $$status -eq 1 ]; then echo "case $(1): missed as expected"; \
@@ -152,6 +157,10 @@ check-cases:
 	sed -f tests/cases/drop_saturation_wrap.sed rtl/ibuf_admit.sv > $(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv; \
 	sed 's#^.*/ibuf_admit.sv$$#$(CHECK_BUILD)/cases/drop_saturation_wrap/ibuf_admit.sv#' $(CHECK_RTL_LIST) > $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f; \
 	$(call expect_miss,drop_saturation_wrap,SIMULATE=$(SIMULATE) scripts/drop_saturation.sh $(CHECK_BUILD)/cases/drop_saturation $(CHECK_BUILD)/cases/drop_saturation_wrap/files.f); \
+	mkdir -p $(CHECK_BUILD)/cases/ahb_reset_gated_load; \
+	sed -f tests/cases/ahb_reset_gated_load.sed rtl/ibuf_ahb.sv > $(CHECK_BUILD)/cases/ahb_reset_gated_load/ibuf_ahb.sv; \
+	sed 's#^.*/ibuf_ahb.sv$$#$(CHECK_BUILD)/cases/ahb_reset_gated_load/ibuf_ahb.sv#' $(CHECK_RTL_LIST) > $(CHECK_BUILD)/cases/ahb_reset_gated_load/files.f; \
+	$(call expect_miss,ahb_reset_gated_load,SIMULATE=$(SIMULATE) scripts/ahb_reset_skew.sh $(CHECK_BUILD)/cases/ahb_reset_skew $(CHECK_BUILD)/cases/ahb_reset_gated_load/files.f); \
 	$(call expect_refusal,leakage_fill_only,CHECK_LEFS="$(check_lefs)" CHECK_DEF=tests/cases/leakage_fill_only.def CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LIBS_TT="$(call check_libs,TT)" CHECK_REPORT=$(CHECK_BUILD)/cases/leakage_fill_only.rpt $(CHECK_SESSION) scripts/leakage_by_vt.tcl); \
 	$(call expect_miss,spare_untied_input,python3 scripts/spare_list.py tests/cases/spare_untied_input.def --lef $(check_lefs)); \
 	cat build/handoff/$(DESIGN_NAME)_shift_slow.sdc tests/cases/handoff_untimed_chains.sdc > $(CHECK_BUILD)/cases/handoff_untimed_chains.sdc; \
