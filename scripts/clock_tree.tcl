@@ -37,6 +37,33 @@ proc clock_slew {pin} {
   return $slew
 }
 
+# Macro clock pins by clock. A macro whose model has no timing check on a clock pin (the lane stores' write
+# clocks) is not found among the registers, so the pins are taken from the layout.
+set macro_pins [dict create]
+foreach clock_name $clocks {
+  dict set macro_pins $clock_name {}
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] == "NULL" || ![regexp {clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 0} {
+      fail_to_run "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not in the timing graph"
+    }
+    foreach clock [get_property $pin clocks] {
+      set clock_name [get_name $clock]
+      if {[dict exists $macro_pins $clock_name]} {
+        dict lappend macro_pins $clock_name $pin
+      }
+    }
+  }
+}
+
 set rows {}
 set misses 0
 set counted {}
@@ -50,22 +77,29 @@ foreach clock_name $clocks {
   set macros 0
   set earliest ""
   set latest ""
+  set macro_earliest ""
   set macro_latest ""
   set worst_slew 0.0
   set slew_sum 0.0
-  foreach pin [all_registers -clock_pins -clock $clock] {
+  foreach pin [concat [all_registers -clock_pins -clock $clock] [dict get $macro_pins $clock_name]] {
+    if {[lsearch -exact $counted [get_full_name $pin]] >= 0} {
+      continue
+    }
     set arrival [rise_arrival $pin]
+    set slew [clock_slew $pin]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     lappend counted [get_full_name $pin]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       incr macros
+      if {$macro_earliest eq "" || $arrival < $macro_earliest} {
+        set macro_earliest $arrival
+      }
       if {$macro_latest eq "" || $arrival > $macro_latest} {
         set macro_latest $arrival
       }
-      continue
+    } else {
+      incr registers
     }
-    incr registers
-    set slew [clock_slew $pin]
     set slew_sum [expr {$slew_sum + $slew}]
     if {$slew > $worst_slew} {
       set worst_slew $slew
@@ -83,6 +117,8 @@ foreach clock_name $clocks {
     incr misses
     continue
   }
+
+  # macro clock pins count in the domain like any register
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
   set verdict pass
   if {$skew > $skew_limit || [lindex $latest 0] > $insertion_limit} {
@@ -91,10 +127,10 @@ foreach clock_name $clocks {
   }
   set macro_column -
   if {$macros > 0} {
-    set macro_column [format "%d, latest %.1f" $macros $macro_latest]
+    set macro_column [format "%d, %.1f to %.1f" $macros $macro_earliest $macro_latest]
   }
   lappend rows [list $clock_name $registers [format %.1f [lindex $earliest 0]] [format %.1f [lindex $latest 0]] \
-                  [format %.1f $skew] [format %.1f $worst_slew] [format %.1f [expr {$slew_sum / $registers}]] \
+                  [format %.1f $skew] [format %.1f $worst_slew] [format %.1f [expr {$slew_sum / ($registers + $macros)}]] \
                   $macro_column $verdict [lindex $earliest 1] [lindex $latest 1]]
 }
 
@@ -111,9 +147,9 @@ foreach pin [all_registers -clock_pins] {
 set report [open $::env(CHECK_REPORT) w]
 puts $report "Clock tree, mode $mode, corner $corner, limits $skew_limit ps skew and $insertion_limit ps insertion"
 puts $report ""
-set line "| %-9s | %9s | %13s | %11s | %9s | %16s | %15s | %-22s | %-6s | %s | %s |"
+set line "| %-9s | %9s | %13s | %11s | %9s | %16s | %15s | %-24s | %-6s | %s | %s |"
 puts $report [format $line clock registers "earliest (ps)" "latest (ps)" "skew (ps)" "worst slew (ps)" \
-                "mean slew (ps)" "macro clock pins" result "earliest pin" "latest pin"]
+                "mean slew (ps)" "macro clock pins (ps)" result "earliest pin" "latest pin"]
 foreach row $rows {
   puts $report [format $line {*}$row]
 }
