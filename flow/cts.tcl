@@ -6,13 +6,12 @@ set block [ord::get_db_block]
 source $::env(IBUF_FLOW)/clock_nets.tcl
 
 # Each macro clock pin gets a buffer of its own beside it, fed from the branch of its tree whose arrival, with
-# the wire to the buffer and the buffer itself, clocks the macro about 40 ps before its registers. That covers the
-# 50 ps hold time of its inputs on paths one flop long, where a leaf of its own would have needed thousands of
-# hold buffers.
+# the wire to the buffer and the buffer itself, clocks the macro 10 ps before the mean of its registers. A macro
+# clock pin counts in its domain's skew and insertion like a register, so the lead stays well inside the domain's
+# spread, and the hold time of the macro inputs is left to the hold repair.
 set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set ::macro_lead 40.0
-set buffer_delay 25.0
-set gate_delay 30.0
+set ::macro_lead 10.0
+set buffer_delay 38.0
 set ::wire_delay 0.25
 
 # target arrival at a macro clock driver's input under a root, and the root's branches
@@ -90,9 +89,10 @@ foreach entry $::macro_clock_pins {
 }
 
 # A macro clock gate stands where a buffer would, beside its macros' clock pins (between them for a bank's two
-# macros, whose pins face one channel), and takes its clock from a branch chosen the same way. It is sized for
-# the pins and the wire that it drives.
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+# macros, whose pins face one channel), and takes its clock from a branch chosen the same way. A macro clock pin
+# loads 25 fF, so the gate is the strongest one: a three-fold gate gave a bank's two pins 141 ps of slew and took
+# 95 ps. The eight-fold gate takes about 36 ps for one pin and 48 ps for two.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach entry $::macro_clock_gates {
   lassign $entry gate root_name
   set xs {}
@@ -107,6 +107,7 @@ foreach entry $::macro_clock_gates {
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set gate_delay [expr {[llength $xs] > 1 ? 48.0 : 36.0}]
   set best [macro_branch $root_name $x $y $gate_delay [$gate getName]]
   $gate swapMaster $gate_master
   [$gate findITerm CLK] connect [lindex $best 0]
@@ -136,6 +137,9 @@ report_clock_skew -digits 1
 source $::env(IBUF_FLOW)/gate_taps.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# macro clock drivers on their measured delays
+source $::env(IBUF_FLOW)/macro_taps.tcl
 
 # scan chains in leaf order
 source $::env(IBUF_FLOW)/scan_restitch.tcl

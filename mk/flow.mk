@@ -31,7 +31,7 @@ place_names := PLACE_% GPL_% CELL_PAD_% DETAIL_PLACEMENT_ARGS ENABLE_DPO DPO_% %
   SETUP_SLACK_MARGIN
 cts_names := CTS_% %_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_CLK_ROUTING_LAYER
 grt_names := %_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR SCAN_CLOCK_LEAD
-droute_names := %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_% VT_SWAP_% ROUTED_SETUP_MARGIN
+droute_names := %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_% VT_SWAP_% ROUTED_SETUP_MARGIN CLOCK_TRIM_WINDOW
 fill_names := FILL_CELLS %_FILLCELL_TCL
 finish_names := %_FINAL_REPORT_TCL %_DENSITY_FILL_TCL USE_FILL GDS_%
 later_names := $(cts_names) $(grt_names) $(droute_names) $(fill_names) $(finish_names)
@@ -99,7 +99,7 @@ check-floorplan: $(results)/3_place.odb
 
 # clock tree with timing repair, then the scan clock legs timed in shift mode
 $(stamps)/cts.sum: $(stamps)/place.sum FORCE
-	$(call content_stamp,$@,$(stamps)/place.sum flow/clock_prepare.tcl flow/cts.tcl flow/clock_nets.tcl flow/gate_taps.tcl flow/scan_restitch.tcl flow/scan_clock.tcl \
+	$(call content_stamp,$@,$(stamps)/place.sum flow/clock_prepare.tcl flow/cts.tcl flow/clock_nets.tcl flow/gate_taps.tcl flow/macro_taps.tcl flow/scan_restitch.tcl flow/scan_clock.tcl \
 	  flow/scan_clock_trim.tcl flow/constraints.tcl constraints/shift.sdc,$(call settings,$(cts_names)))
 
 $(results)/4_cts.odb: $(stamps)/cts.sum | $(results)/3_place.odb
@@ -118,7 +118,7 @@ $(results)/5_1_grt.odb: $(stamps)/grt.sum | $(results)/4_cts.odb
 	  TRIM_INPUT=5_1_grt.odb TRIM_OUTPUT=5_1_grt.odb
 
 $(stamps)/droute.sum: $(stamps)/grt.sum FORCE
-	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks) flow/gate_split.tcl flow/vt_swap.tcl,$(call settings,$(droute_names)) $(pnr_variables))
+	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks) flow/gate_split.tcl flow/clock_trim.tcl flow/vt_swap.tcl,$(call settings,$(droute_names)) $(pnr_variables))
 
 $(results)/5_2_route.odb: $(stamps)/droute.sum | $(results)/5_1_grt.odb
 	$(orfs) do-5_2_route
