@@ -21,7 +21,18 @@ repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -e
 extract_parasitics -for_timing {*}$extraction
 set ::gate_split_pass repaired
 source $::env(IBUF_FLOW)/gate_split.tcl
-if {$::gate_split_count > 0} {
+set clock_moves $::gate_split_count
+
+# Gated groups still outside the core tree's window are trimmed in two rounds on extracted wires
+# (flow/clock_trim.tcl), and their moves repaired with the split's.
+set ::clock_trim_window $::env(CLOCK_TRIM_WINDOW)
+foreach round {1 2} {
+  extract_parasitics -for_timing {*}$extraction
+  set ::clock_trim_round $round
+  source $::env(IBUF_FLOW)/clock_trim.tcl
+  incr clock_moves $::clock_trim_count
+}
+if {$clock_moves > 0} {
   repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -extract_args $extraction \
     -repair_args {-skip_last_gasp}
 }
