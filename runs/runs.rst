@@ -9,8 +9,8 @@ routed runs on extracted wires, both corners annotated. From r12 on, slack is th
 and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1.1 on r18's database; e1 and e2
 give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Runs e6 to e9 are the ECO of
 release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack.
-Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, with the slack of the flow's
-final report and, where given, the sign-off command's hold. Overflow is the global router's last count of tracks over
+Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, and m1 to m4 release 2.1's
+build of the mended RTL, with the slack of the flow's final report and, where given, the sign-off command's hold. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -441,9 +441,54 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 47,074 (67%)
      - *Release 2.0's build*, *Wide root nets under clock gates*, split again after the timing repair; whole run w4, release runs s7 (failed, mutant bar) and s8
+   * - m1
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.1's build*, eight-fold macro gates, macro taps on measured delays in two rounds
+   * - m2
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.1's build*, macro taps in four rounds, the best kept
+   * - m2b
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.1's build*, tree of BUFx12f and BUFx16f alone, not kept
+   * - m3
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - *Release 2.1's build*, gated groups trimmed on routed wires
+   * - m4
+     - GDS
+     - +35.0
+     - 0
+     - 
+     - 2,173
+     - 0
+     - 47,104 (68%)
+     - *Release 2.1's build*, write clocks after their median, nearby branches in the trim
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
-latest register arrival, in ps; limits 60 and 380):
+latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain:
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +661,36 @@ latest register arrival, in ps; limits 60 and 380):
      - 57.3
      - 361.1
      - 15.4 at most
+   * - m1
+     - 78.4
+     - 421.7
+     - 86.7
+     - 423.7
+     - 
+   * - m2
+     - 79.3
+     - 377.6
+     - 79.3
+     - 376.0
+     - 
+   * - m2b
+     - 68.2
+     - 382.2
+     - 68.2
+     - 380.2
+     - 
+   * - m3
+     - 61.5
+     - 363.1
+     - 61.5
+     - 361.5
+     - 
+   * - m4
+     - 47.8
+     - 346.9
+     - 47.8
+     - 345.2
+     - 26.2 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
