@@ -40,9 +40,10 @@ of at most 380 ps at the slow corner, and scan_clk is held to the same figures o
 
 Each clock enters at its own pin and reaches its registers through the block's own tree. The chip must balance its
 side of core_clk and hclk against the insertion below, counted from the pin to the register clock pins with the
-late derate of the constraints. The figures are from the clock report of layout r18 (runs/r18_clock_tree.txt).
+late derate of the constraints. The figures are from the clock report of layout m4 (runs/m4_clock_tree.txt) and
+count the macro clock pins with the registers.
 
-.. list-table:: Clock insertion of layout r18 (ps)
+.. list-table:: Clock insertion of layout m4 (ps)
    :header-rows: 1
 
    * - Clock
@@ -53,31 +54,31 @@ late derate of the constraints. The figures are from the clock report of layout 
      - Latest, FF
    * - core_clk
      - south edge, centre, M5
-     - 301.9
-     - 353.8
-     - 196.1
-     - 232.4
+     - 299.1
+     - 346.9
+     - 192.9
+     - 233.9
    * - rxclk[n]
      - west edge, with lane n's data
-     - 108.1 (lane 8)
-     - 147.9 (lane 15)
-     - 67.1 (lane 4)
-     - 98.6 (lane 15)
+     - 98.5 (lane 8)
+     - 151.5 (lane 2)
+     - 63.8 (lane 8)
+     - 97.4 (lane 2)
    * - hclk
      - south edge, east of core_clk
-     - 112.6
-     - 121.7
-     - 74.2
-     - 80.5
+     - 94.6
+     - 105.4
+     - 60.6
+     - 68.2
    * - scan_clk (shift mode)
      - south edge, west of core_clk
-     - 300.1
-     - 352.0
-     - 186.0
-     - 230.8
+     - 297.5
+     - 345.2
+     - 181.3
+     - 232.5
 
-The macros are clocked about 40 ps ahead of the registers of their tree, from branches of that tree, and are not
-counted above.
+The macro clock pins are clocked from branches of their tree, within the spread of its registers, and are counted
+above.
 
 Resets
 ======
