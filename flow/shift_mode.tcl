@@ -11,7 +11,10 @@ read_sdc -mode shift $::env(IBUF_SHIFT_SDC)
 
 # The lane input registers, which the tester's inputs reach against the mean scan_clk arrival, came out up to
 # 10 ps short of hold in sign-off where this repair had met them with 3 ps to spare. The repair therefore gives
-# their clock 20 ps more hold uncertainty than the constraints, and so to the registers of the bus slave's inputs,
-# which sign-off found 0.7 ps short on n9 where the repair had left 3 ps.
-set_clock_uncertainty -hold 28 [get_pins {g_lane*.u_lane.u_write.rx_*_q*/CLK u_ahb.request_*/CLK}]
+# their clock 20 ps more hold uncertainty than the constraints, and so to every register of the bus slave that
+# takes a bus input: sign-off found its write data 0.7 ps short on n9, and its phase registers 2.4 ps short on m4,
+# where the repair had left 3 ps. The mean arrival is taken when the constraints are read, before the clock trim
+# moves a few gated groups.
+set_clock_uncertainty -hold 28 [get_pins {g_lane*.u_lane.u_write.rx_*_q*/CLK u_ahb.request_*/CLK u_ahb.phase_*/CLK
+                                          u_ahb.state*/CLK u_ahb.hreadyout*/CLK u_ahb.hresp*/CLK}]
 set_mode func
