@@ -4,7 +4,7 @@ Release 2.1's build: macro clock pins and gated groups
 
 Release 2.1 is a new build of release 2.0's flow on the RTL with four faults mended (the lane overflow flag in
 lane reset, the lock past a lowered MARKER_SPACING, the marker period counted by the port, and the AHB crossing
-registers' load under hresetn). Its runs are m1 to m4, each from the stage that changed, at eight threads (seven
+registers' load under hresetn). Its runs are m1 to m5, each from the stage that changed, at eight threads (seven
 for m2 and m2b, which ran side by side). Clock figures are those of ``make check-clock-tree``, which from this
 build counts the macro clock pins in their domain, at SS in the functional mode unless a column says otherwise.
 
@@ -88,12 +88,33 @@ Runs
      - 41.0
      - 47.8 / 51.2
 
+   * - m5
+     - m4 from global routing on, every bus slave register that takes a bus input with the lane inputs' hold
+       uncertainty
+     - 298.1 to 346.4 (48.3), 302.1 to 321.3
+     - 40.4
+     - 48.3 / 50.7
+
 m1's tree came out 45 ps later than n16's throughout (a median of 379 ps, a 12-level tree against 10), from a
 synthesis 155 cells larger whose placement spread the packer words and lane write sides further; m2's synthesis
 (the deskew's compare one term shorter) placed like n16. Without BUFx8 (m2b) the tree was no faster at the tree
 stage (312 to 326 ps estimated against 297 to 318) and came later once routed, so it was not kept. m4's flow
-report gives setup +35.0 ps at SS after the threshold swap and 8,373 hold buffers against n16's 9,674
-(runs/m4_hold_buffers.txt): the bank macro inputs take 2,465 against 3,622, the lane stores' 713 against 350, since
-their read clocks now come near the median rather than up to 35 ps before it.
+report gives setup +35.0 ps at SS after the threshold swap and 8,373 hold buffers against n16's 9,674.
 
-Not run: the flow at thread counts other than seven and eight, and the trim with other windows.
+The whole run w5 on m4 (runs/signoff_w5.rst) found one hold miss, in shift mode at SS: hwrite to the bus slave's
+phase_write register, -2.36 ps, where the routed repair had left 3 ps::
+
+    fail hold/shift/SS: -0.00236 ns (at least 0), hwrite to u_ahb.phase_write$_DFFE_PP_/D; 1 of 65991 endpoints miss
+
+The tester's inputs are timed from the mean scan_clk arrival, which the repair takes when it reads the constraints,
+before the clock trim moves a few gated groups, and the slave's phase registers sit about 45 ps after that mean in
+shift mode. The repair gave its extra 20 ps of hold uncertainty to the lane input registers and the slave's request
+registers only; m5 gives it to every register of the slave that takes a bus input. The global route stage ran again
+with it, and every later stage: m5 has the same overflow count on global routes (2,173) and
+7,601 hold buffers against n16's 9,674 (runs/m5_hold_buffers.txt). The bank macro inputs take 1,967 against 3,622,
+the lane stores' 694 against 350, since their read clocks now come near the median rather than up to 35 ps before
+it. Its flow report gives setup +35.0 ps at SS, and the slave's inputs clear hold in shift mode at SS in the flow's
+own timing, whose worst endpoints there are scan inputs at +25.6 ps.
+
+m5 came out the same, DEF and netlist bit for bit, at seven threads in the working tree and at eight on the clean
+clone of the whole run w6. Not run: the flow at other thread counts, and the trim with other windows.

@@ -9,7 +9,7 @@ routed runs on extracted wires, both corners annotated. From r12 on, slack is th
 and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1.1 on r18's database; e1 and e2
 give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Runs e6 to e9 are the ECO of
 release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack.
-Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, and m1 to m4 release 2.1's
+Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, and m1 to m5 release 2.1's
 build of the mended RTL, with the slack of the flow's final report and, where given, the sign-off command's hold. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
@@ -485,7 +485,16 @@ area over the core. The records named in the last column tell what each run deci
      - 2,173
      - 0
      - 47,104 (68%)
-     - *Release 2.1's build*, write clocks after their median, nearby branches in the trim
+     - *Release 2.1's build*, write clocks after their median, nearby branches in the trim; whole run w5 (one hold miss)
+   * - m5
+     - GDS
+     - +35.0
+     - 0
+     - 
+     - 2,173
+     - 0
+     - 47,058 (67%)
+     - *Release 2.1's build*, the bus slave's input registers with the extra hold uncertainty; whole run w6
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain:
@@ -690,6 +699,12 @@ latest register arrival, in ps; limits 60 and 380). From m1 the check counts the
      - 346.9
      - 47.8
      - 345.2
+     - 26.2 at most
+   * - m5
+     - 48.3
+     - 346.4
+     - 48.3
+     - 344.8
      - 26.2 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
