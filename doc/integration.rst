@@ -40,10 +40,10 @@ of at most 380 ps at the slow corner, and scan_clk is held to the same figures o
 
 Each clock enters at its own pin and reaches its registers through the block's own tree. The chip must balance its
 side of core_clk and hclk against the insertion below, counted from the pin to the register clock pins with the
-late derate of the constraints. The figures are from the clock report of layout m4 (runs/m4_clock_tree.txt) and
+late derate of the constraints. The figures are from the clock report of layout m5 (runs/m5_clock_tree.txt) and
 count the macro clock pins with the registers.
 
-.. list-table:: Clock insertion of layout m4 (ps)
+.. list-table:: Clock insertion of layout m5 (ps)
    :header-rows: 1
 
    * - Clock
@@ -54,28 +54,28 @@ count the macro clock pins with the registers.
      - Latest, FF
    * - core_clk
      - south edge, centre, M5
-     - 299.1
-     - 346.9
-     - 192.9
-     - 233.9
+     - 298.1
+     - 346.4
+     - 193.2
+     - 233.6
    * - rxclk[n]
      - west edge, with lane n's data
      - 98.5 (lane 8)
      - 151.5 (lane 2)
      - 63.8 (lane 8)
-     - 97.4 (lane 2)
+     - 97.6 (lane 2)
    * - hclk
      - south edge, east of core_clk
      - 94.6
-     - 105.4
+     - 105.5
      - 60.6
      - 68.2
    * - scan_clk (shift mode)
      - south edge, west of core_clk
-     - 297.5
-     - 345.2
-     - 181.3
-     - 232.5
+     - 296.5
+     - 344.8
+     - 181.5
+     - 232.2
 
 The macro clock pins are clocked from branches of their tree, within the spread of its registers, and are counted
 above.
@@ -417,6 +417,43 @@ Its layout is release 1.1's routed database with the second patch's cells added,
      - no register changes. FRAME_DROPS steps by two at most in a cycle, and no frame is lost uncounted when a
        refusal reaches a packer late
 
+Release 2.1
+===========
+
+Release 2.1 is a new build of release 2.0's design with four faults of its RTL mended and the macro clock pins held
+within their clock domains. It is layout m5, signed off by the whole run w6 (section Sign-off status). The chip
+sees the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 2.1 against release 2.0
+   * - outline, pins, pin layers, abstract
+     - unchanged: ``make handoff`` finds the same size (328.86 by 219.24 um) and all 1,916 pins with their 2,034
+       shapes equal to release 1.0's pin list
+   * - Liberty models, netlist, SPEF, DEF, GDS, database
+     - new, from layout m5, in build/handoff with the same names
+   * - clock insertion and skew
+     - counted over all clock pins, the macros' included: core_clk between 298.1 and 346.4 ps at SS (193.2 and 233.6
+       at FF), 48.3 ps of skew; scan_clk between 296.5 and 344.8 ps at SS. The lane clocks reach theirs within
+       151.5 ps and hclk within 105.5 ps at SS. Release 2.0 clocked the bank macros up to 415.3 ps, 55 ps after its
+       latest register, which its clock check did not count. The chip must balance core_clk against the figures of
+       section Clocks
+   * - macros
+     - each macro clock gate is eight-fold, and each macro clock pin on core_clk is clocked 10 ps before the tree's
+       median register arrival, within the tree's spread
+   * - scan
+     - 31,125 flops in 32 chains of 962 to 973 flops, with the same 17 lockup latches, in a new order. The
+       tester's patterns must be written again from the new netlist
+   * - power and drop
+     - 109.1 mW on the workload against 108.0 mW, and a static drop of 1.69% on the worse rail, with the same
+       bump map
+   * - registers and behaviour
+     - LANE_OVERFLOW reads 0 for a lane in reset. A lowered MARKER_SPACING takes effect at once on a locked lane. A
+       marker period at which a lane presents no marker ends the port's alignment. An access is handed to the core
+       with the address and data that were launched, or not at all, wherever hresetn is asserted
+
 Release 2.0
 ===========
 
@@ -555,6 +592,11 @@ total                    79    79     79     79   79      158  158    158   79  
 
 Sign-off status
 ===============
+
+Release 2.1 is layout m5. The whole sign-off run w6 on a clean clone of commit 76547d9 passed in both modes at SS,
+TT and FF with nothing open, the release's targets included, and so did the project's own checks; the release run
+has not been run. It has 91,629 synthesized cells, 31,125 scan flops and 113,229 placed cells, 7,601 of them hold
+buffers and 1,185 spare cells. Its views are built by ``make handoff`` into build/handoff.
 
 Release 2.0 is layout n16. The release run s8 on commit 938fc94 passed in both modes at SS, TT and FF with
 nothing open, the release's targets included, and so did the project's own checks; its bench has two more phases in

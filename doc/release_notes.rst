@@ -2,6 +2,66 @@
 dalkeith-ibuf release notes
 ===========================
 
+Release 2.1
+===========
+
+Release 2.1 mends four faults of release 2.0's RTL, counts the macro clock pins in the clock tree check and holds
+them to the limits, and times the threshold swap on the routed wires. Its layout is m5 (runs/build21.rst), built by
+``make gds``. The whole sign-off run w6 (``signoff run signoff/dalkeith_ibuf.toml --record`` on a clean clone of
+commit 76547d9 beside the locked limits, after ``make gds``, which rebuilt m5's DEF and netlist) ended in
+``SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` with
+nothing pending, and the project's own checks passed on the same clone (runs/signoff_w6.rst). w6 wrote m5's figures
+to runs/signoff.csv. The release run, which compares them with the release bars applied, has not been run.
+
+What differs from release 2.0
+-----------------------------
+
+* LANE_OVERFLOW[n] reads 0 while lane n is in reset. A lane whose rxclk stopped in reset kept its overflow flag,
+  which a core reset and a W1C could not clear until the clock ran again.
+* A write that lowers MARKER_SPACING below a locked lane's count since its last marker takes effect at the lane's
+  next block. The lane kept its lock for up to 65,536 blocks.
+* An aligned port counts its rows from the last marker row, and a marker period at which any lane presents an
+  ordinary block, one at which no lane presents its marker included, ends alignment and passes none of its blocks
+  on. A row of four spoiled markers went on as data, and the next frame was lost uncounted while the port showed
+  itself aligned.
+* The AHB slave's crossing registers load at every launch, whatever hresetn does in that edge, so an asynchronous
+  assertion of hresetn can no longer raise the register request over an address and data that mix two accesses.
+* The bench's regs and lanes runs gain phases for the first three faults, each of which fails on release 2.0's RTL,
+  and ``make check-ahb-reset-skew`` checks the fourth with two slaves reset an hclk cycle apart.
+* The clock tree check counts the macro clock pins in their domain, and on release 2.0's layout n16 it misses in
+  both modes at both corners (core_clk 117.7 ps of skew and 415.3 ps of insertion at SS), since n16 clocks the bank
+  macros up to 55 ps after the latest register. The macro clock gates are eight-fold, each macro clock driver is
+  fed from a branch chosen on measured delays, and gated groups that routing leaves more than 25 ps from the core
+  tree's median are trimmed on the routed wires. core_clk has 48.3 ps of skew and 346.4 ps of insertion at SS,
+  macros included, and scan_clk 48.3 ps and 50.7 ps of skew at SS and FF.
+* The threshold swap after routing times the routed wires extracted for the timer just before it, and every setup
+  path keeps 35 ps on them.
+* The specification and interface state the egress rate of one queue and the round-robin among queues that can be
+  picked, and eight rules that were left unsaid (clamped fields, a short frame's class, the phantom start after any
+  alignment, a giant's timing, MAX_FRAME below 8, a frame cut by a loss of alignment, XOFF state and LOSSLESS_MASK,
+  and a MAX_FRAME write during a frame).
+* Sign-off power on the workload run is 109.1 mW (release 2.0: 108.0), with 113,229 placed cells (113,619) and
+  19,206 um2 of cell area (19,221 um2). Setup slack in func at SS is +34.3 ps (+36.7 ps), hold at FF +4.2 ps
+  (+7.2 ps). The layout has 7,601 hold buffers (9,674), fewer at the bank macro inputs now that their clocks come
+  near the median of their registers.
+* The outline, the pins and the abstract's pin shapes are release 1.0's. The Liberty models, netlist, SPEF, DEF and
+  GDS are new, built with ``make handoff`` into build/handoff. The scan chains hold 31,125 flops in 32 chains of
+  962 to 973, with 17 lockup latches, in a new order, so the tester's patterns must be written again.
+
+Known limitations of release 2.1
+--------------------------------
+
+Those of release 2.0 below hold, except the macro clock pins' misses, which release 2.1 mends: core_clk keeps 11.7 ps
+of its skew limit at SS and scan_clk 9.3 ps at FF. In addition:
+
+* The bench's lanes run can fail on some seeds of its own random numbers (not the one that the sign-off runs):
+  after a realignment a frame with TUSER that the phantom start opened leaves without a frame identity, and the
+  model rejects it, although the interface allows it (section Registers, Around a loss of alignment).
+* The overflow clear's acknowledge from a lane whose rxclk stopped while it was high holds back the next clear
+  until the clock runs; no register shows it, and it is not tested.
+* The clock trim aims at a window of 25 ps about the core tree's median on the routed wires; the timing repair and
+  the threshold swap that follow it move clocks by a few ps, which the check on the final layout measures.
+
 Release 2.0
 ===========
 
@@ -41,7 +101,9 @@ What differs from release 1.2
 * Sign-off power on the workload run is 108.0 mW against 220.1 mW, with 113,619 placed cells against 126,967
   and 19,221 um2 of cell area against 20,433 um2. Setup slack in func at SS is +36.7 ps against +57.4 ps.
 * The route repair splits root nets under clock gates that routing left wide (flow/gate_split.tcl): core_clk skew
-  is 54.2 ps at SS (release 1.2: 51.8), insertion 360.6 ps (354.0).
+  over the registers is 54.2 ps at SS (release 1.2: 51.8), insertion 360.6 ps (354.0). Release 2.0's clock tree
+  check left the macro clock pins out; with them, as release 2.1's check counts them, n16 has 117.7 ps of skew and
+  415.3 ps of insertion at SS.
 * The scan chains hold 31,057 flops in 32 chains of 956 to 971, with 17 lockup latches, in a new order. The
   tester's patterns must be written again.
 * The outline, the pins and the abstract's pin shapes are release 1.0's. The Liberty models, netlist, SPEF, DEF and
@@ -56,8 +118,9 @@ Those of release 1.2 below hold. In addition:
   Release 2.0: the write bus's first bank and the scan clock mux as before, the packer's entry reset constant, and
   slot 7 of bank 3's link write buffer, which an append cannot reach. Slots 5 to 13 of the link write buffers are
   never written in the bench.
-* scan_clk keeps 2.7 ps of its skew limit at SS (57.3 ps against 60), core_clk 5.8 ps: a metal-only ECO that
-  touches the tree must keep these figures.
+* The bank macros' clock pins come up to 55 ps after the latest register of core_clk, so core_clk and scan_clk
+  miss the skew and insertion limits once the macro pins are counted (core_clk 117.7 ps and 415.3 ps at SS,
+  scan_clk 117.7 ps and 412.8 ps). Release 2.0's own clock check did not count them, and release 2.1 mends it.
 * The macro clock figures rest on the kit's abstract SRAM models, and are estimates.
 
 Release 1.2

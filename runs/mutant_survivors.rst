@@ -334,6 +334,16 @@ count therefore reaches six at most, and slot 7 is never loaded by an append. Th
 stages from the RTL and the specification's latency table, and has not been run as a proof. The bench reached four
 waiting writes on every bank (runs/link_buffer.rst).
 
+Release 2.1
+===========
+
+Release 2.1 mends four faults in the lanes, the deskew and the AHB slave, and the bench gains phases in its regs
+and lanes runs for three of them. The draw did not move: the whole runs w5 and w6 drew the
+mutants of release 2.0, and the check caught 26 of 30 and 18 of 20 with the same survivors, 0, 3, 20 and 30, and
+control 102 and 109 (now at ``ibuf_deskew.sv:206``, the line of the same reset, which the port's new row count moved).
+None of the new phases reaches a survivor: they exercise the lanes' overflow flag and lock and the deskew's marker
+period, and no survivor lies there.
+
 Bench run time
 ==============
 

@@ -8,20 +8,21 @@ cells. Admission keeps per-port and per-class occupancy against XOFF/XON, guaran
 is implemented flat as `dalkeith_ibuf` on ASAP7 at 1.41 GHz, with 28 SRAM macros, sixteen lane clocks, hclk and
 scan_clk, in the modes `func` and `shift`.
 
-| Routed layout n16 (release 2.0's build) | Placement of n16 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
+| Routed layout m5 (release 2.1's build) | Placement of m5 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
 |---|---|---|
-| ![routed layout n16](doc/images/layout20.png) | ![placement of n16 with spare cells](doc/images/spares20.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
+| ![routed layout m5](doc/images/layout21.png) | ![placement of m5 with spare cells](doc/images/placement21.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
 
-The sources in `rtl/` hold release 1.2's function with release 2.0's clock gates on the macros and on enable
-registers of 16 bits or more, which leave every cycle that release 1.2's bench sees unchanged. The bench in `tb/` is
-release 1.2's with two more phases in its race run: link writes held waiting until every bank's buffer stalls
-(DR-25, runs/link_buffer.rst), and a queue's tail read around the commit of its next frame. `make gds` builds release
-2.0's layout n16 from them (runs/build20.rst), a new build at release 1.0's outline, pins and abstract with lower
-power and spare cells for metal-only fixes. Release 2.0 is released: the release run s8 on a clean clone of the
-release commit 938fc94 beside the locked limits rebuilt n16 (the same DEF and netlist) and ended in
-`SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing
-pending, and the project's own checks passed on the same clone (runs/signoff_s8.rst). The mutant check catches 26 of
-30 (runs/mutant_survivors.rst, section Release 2.0). Each release is built from its own release commit:
+The sources in `rtl/` hold release 2.0's design with four faults mended: LANE_OVERFLOW of a lane in reset, the lock
+past a lowered MARKER_SPACING, the marker period of an aligned port, and the AHB crossing registers under an
+asynchronous hresetn. The bench in `tb/` gains a phase for each of the first three, which fails on release 2.0's RTL,
+and `make check-ahb-reset-skew` checks the fourth. `make gds` builds release 2.1's layout m5 from them
+(runs/build21.rst), at release 1.0's outline, pins and abstract, with the macro clock pins held within their clock
+domains. The whole sign-off run w6 on a clean clone of commit 76547d9 beside the locked limits rebuilt m5 (the same
+DEF and netlist) and ended in
+`SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
+nothing pending, and the project's own checks passed on the same clone (runs/signoff_w6.rst). w6 wrote the figures
+of m5 to `runs/signoff.csv`; the release run, which compares them on a clean clone of a release commit, has not been
+run for release 2.1. Each earlier release is built from its own release commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
@@ -29,47 +30,54 @@ pending, and the project's own checks passed on the same clone (runs/signoff_s8.
 | 1.1 | e5, FRAME_DROPS counts packer losses, an ECO on r18 | 4727db7 | `make eco` | s4, runs/signoff_s4.rst |
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
 | 2.0 | n16, a new build of release 1.2's RTL with clock gates and spare cells | 938fc94 | `make gds` | s8, runs/signoff_s8.rst (s7 on 19e68c8 failed on the mutant bar with release 1.2's bench, runs/signoff_s7.rst; whole run w4, runs/signoff_w4.rst) |
+| 2.1 | m5, four RTL faults mended, macro clock pins within their domains | not yet released (sign-off run w6 on 76547d9) | `make gds` | not run (whole run w6, runs/signoff_w6.rst) |
 
-The release runs of releases 1.0 to 2.0 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
-limits, and the project's own checks passed on the same layout. The routed picture and the placement picture are
-of n16 (commit 8c3e232), the ECO picture of e9 (commit 13c066f).
+The release runs of releases 1.0 to 2.0 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release
+commit beside the locked limits, and the project's own checks passed on the same layout. Release 2.0's clock tree check left the macro clock
+pins out, and counted with them its layout n16 misses the skew and insertion limits (the table below). The routed
+picture and the placement picture are of m5 (commit 76547d9), the ECO picture of e9 (commit 13c066f).
 
-Release 2.0's own targets were fixed from the analysis of release 1.2's layout (runs/power_analysis.rst) before its
-first layout run:
+The patches of releases 1.1 and 1.2 (`eco/eco1.patch`, `eco/eco2.patch`) and the ECO stage that applied them
+(`mk/eco.mk`, `flow/eco.tcl`, `flow/eco_cones.py`, `flow/eco_chains.tcl`, `eco/design_json.py`,
+`eco/frozen_except.py`) stay in the tree but take no part in `make gds` or in CI. They run as released with
+`make eco` on a clone of 4727db7 and `make eco2` on a clone of 336fb82.
 
-| Target of release 2.0 | e9 (release 1.2) | Target | n16 (runs w4 and s8) | Measured by |
+Release 2.0's own targets, fixed from the analysis of release 1.2's layout (runs/power_analysis.rst), hold for
+release 2.1:
+
+| Target | n16 (release 2.0) | Target | m5 (run w6) | Measured by |
 |---|---|---|---|---|
-| sign-off power on the workload run, SS | 220.1 mW | <= 150.0 mW (floor 209.0) | 108.0 mW | sign-off power check and goals |
-| placed cells, spare cells included | 126,967 | <= 116,000 | 113,619 | sign-off placement check and goals |
-| cell area, spare cells included | 20,433 um2 | < 20,433 um2 | 19,221 um2 | sign-off placement check and goals |
-| setup slack at SS in func | +57.4 ps | >= +20 ps | +36.7 ps | sign-off slack check and goals |
-| leakage at SS | 6.22 mW | reported | 5.00 mW | sign-off power check |
+| sign-off power on the workload run, SS | 108.0 mW | <= 150.0 mW (floor 209.0) | 109.1 mW | sign-off power check and goals |
+| placed cells, spare cells included | 113,619 | <= 116,000 | 113,229 | sign-off placement check and goals |
+| cell area, spare cells included | 19,221 um2 | < 20,433 um2 | 19,206 um2 | sign-off placement check and goals |
+| setup slack at SS in func | +36.7 ps | >= +20 ps | +34.3 ps | sign-off slack check and goals |
+| leakage at SS | 5.00 mW | reported | 5.22 mW | sign-off power check |
 
-The table gives each target of the specification against the figures of n16 (run w4 on commit 0cd0e54, repeated by the
-release run s8 on commit 938fc94) and of release 1.2's layout e9 (run s5).
+The table below gives each target of the specification against the figures of m5 (whole run w6 on commit 76547d9)
+and of release 2.0's layout n16 (run s8, with its clock figures from the present clock check).
 Timing, drop, DRC and LVS figures are the sign-off run's; clock, Gray, SLVT and scan figures come from the project's
-own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 1.2 and the known
+own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 2.0 and the known
 limitations.
 
-| Target | Limit | n16 (release 2.0's build) | e9 (release 1.2) | Measured by |
+| Target | Limit | m5 (release 2.1's build) | n16 (release 2.0) | Measured by |
 |---|---|---|---|---|
-| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +36.7 ps (SS), shift 4.52 ns | func +57.4 ps (SS), shift +4.60 ns | sign-off slack check |
-| hold, both modes, SS, TT and FF | slack >= 0 | +7.2 ps (FF), +24.6 ps (SS), shift +24.6 ps (SS) | +6.9 ps (FF), +19.8 ps (SS), shift +14.0 ps (SS) | sign-off slack check |
-| clock skew, every domain, SS and FF | <= 60 ps | core_clk 54.2 / 40.3, rxclk 15.4, hclk 9.9, scan_clk 57.3 / 40.3 | core_clk 51.8 / 36.3, rxclk 20.9, hclk 9.1, scan_clk 51.8 / 44.9 | `make check-clock-tree` |
-| clock insertion, every domain, SS | <= 380 ps | core_clk 360.6, rxclk 154.3, hclk 103.4, scan_clk 361.1 | core_clk 354.0, rxclk 147.9, hclk 121.5, scan_clk 352.2 | `make check-clock-tree` |
-| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 85.5 ps / 34.3 ps | 71.2 ps / 36.6 ps | `make check-gray` |
-| Gray pointer launch to capture | <= 700 ps | 265.8 ps / 121.6 ps | 281.6 ps / 146.9 ps | `make check-gray` |
+| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +34.3 ps (SS), shift 4.54 ns | func +36.7 ps (SS), shift 4.52 ns | sign-off slack check |
+| hold, both modes, SS, TT and FF | slack >= 0 | +4.2 ps (FF), +32.8 ps (SS), shift +23.8 ps (SS) | +7.2 ps (FF), +24.6 ps (SS), shift +24.6 ps (SS) | sign-off slack check |
+| clock skew, every domain, macro clock pins included, SS and FF | <= 60 ps | core_clk 48.3 / 40.4, rxclk 26.2, hclk 10.8, scan_clk 48.3 / 50.7 | core_clk 117.7 / 81.1, rxclk 47.4, hclk 9.9, scan_clk 117.7 / 84.4 (misses) | `make check-clock-tree` |
+| clock insertion, every domain, macro clock pins included, SS | <= 380 ps | core_clk 346.4, rxclk 151.5, hclk 105.5, scan_clk 344.8 | core_clk 415.3, rxclk 165.2, hclk 103.4, scan_clk 412.8 (misses) | `make check-clock-tree` |
+| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 95.9 ps / 45.2 ps | 85.5 ps / 34.3 ps | `make check-gray` |
+| Gray pointer launch to capture | <= 700 ps | 266.9 ps / 121.4 ps | 265.8 ps / 121.6 ps | `make check-gray` |
 | last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | the same | `make check-latency` on the RTL |
-| SLVT share of cells | <= 35% | 3.6% of 113,619 | 6.8% of 126,967 | `make check-vt-share` |
-| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 1.42%, VSS 1.13% | VDD 2.10%, VSS 2.12% | sign-off ir check |
-| outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), release 1.0's die, 67% routed | 328.86 x 219.24 um, 69% routed | sign-off goals, floorplan check |
+| SLVT share of cells | <= 35% | 4.0% of 113,229 | 3.6% of 113,619 | `make check-vt-share` |
+| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 1.64%, VSS 1.69% | VDD 1.42%, VSS 1.13% | sign-off ir check |
+| outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), release 1.0's die, 67% routed | 328.86 x 219.24 um, 67% routed | sign-off goals, floorplan check |
 | pins and abstract | as planned, and from release 1.1 those of release 1.0 | 1,916 pins with release 1.0's 2,034 shapes, the same size | the same | `make handoff` (comparison with release 1.0's pin list) |
 | router markers, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | sign-off routing, drc and lvs checks |
 | line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | 100.00% of 704 frames | bench, workload run |
 | lossless drops over the workload | 0 | 0 | 0 | bench, workload run |
-| coverage of lines and branches | >= 90% | 99.7%, 99.2% | 99.7%, 99.2% | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 (run s8, bench of commit e224433) | 26, 18 | sign-off mutant check |
-| synthesized cells | planned 97,843, corrected from 80,000 | 90,171 | 99,626 | sign-off size check at NUM_CLASSES = 2 |
+| coverage of lines and branches | >= 90% | 99.8%, 99.4% | 99.7%, 99.2% | sign-off coverage check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 (run w6) | 26, 18 (run s8) | sign-off mutant check |
+| synthesized cells | planned 97,843, corrected from 80,000 | 91,629 | 90,171 | sign-off size check at NUM_CLASSES = 2 |
 | what is open | | nothing | nothing | design review |
 
 Figures with two values are at SS and FF. RTL freeze is declared at commit b78b0ff (see the specification,
@@ -98,6 +106,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 | `make power-analysis POWER_SIGNOFF=... POWER_NETLIST=... POWER_HOLD_TABLE=... POWER_RUN=... POWER_LAYOUT=...` | power by group, unit and cell class and the clock gating coverage of a layout, from a sign-off run's power table (runs/power_analysis.rst) |
 | `make hold-need REPORT_RUN=rN REPORT_COMMIT=C` | the hold buffers of a routed layout that its routed timing shows it does not need, from the tables of `make hold-buffers` |
 | `make check-link-depth` | the race run with a monitor bound into the link scheduler: the deepest occupancy of each bank's link write buffer, which must reach its stall (one of the own checks; runs/link_buffer.rst) |
+| `make check-ahb-reset-skew` | two AHB slaves on one bus, reset an hclk cycle apart with the reset swept over three accesses: whenever one raises its request, the other's crossing registers must hold the launched access (one of the own checks) |
 | `make check-handoff-watch` | the race run with a monitor bound into the class queues: on every queue a dequeue of the tail cell that a commit passes, which takes the next head from the commit's handoff (one of the own checks) |
 | `make check-leakage` | leakage by threshold flavour at SS and TT, and the SLVT share, of the routed layout (one of the own checks) |
 | `make model` | the two protocol models (outside CI) |
