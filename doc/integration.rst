@@ -421,7 +421,7 @@ Release 2.1
 ===========
 
 Release 2.1 is a new build of release 2.0's design with four faults of its RTL mended and the macro clock pins held
-within their clock domains. It is layout m5, signed off by the whole run w6 (section Sign-off status). The chip
+within their clock domains. It is layout m5, released by the release run s9 (section Sign-off status). The chip
 sees the following.
 
 .. list-table::
@@ -595,7 +595,7 @@ Sign-off status
 
 Release 2.1 is layout m5. The whole sign-off run w6 on a clean clone of commit 76547d9 passed in both modes at SS,
 TT and FF with nothing open, the release's targets included, and so did the project's own checks; the release run
-has not been run. It has 91,629 synthesized cells, 31,125 scan flops and 113,229 placed cells, 7,601 of them hold
+s9 on the release commit 3a3e9ce passed with the release bars and the figures within that run's record. It has 91,629 synthesized cells, 31,125 scan flops and 113,229 placed cells, 7,601 of them hold
 buffers and 1,185 spare cells. Its views are built by ``make handoff`` into build/handoff.
 
 Release 2.0 is layout n16. The release run s8 on commit 938fc94 passed in both modes at SS, TT and FF with

@@ -11,7 +11,9 @@ them to the limits, and times the threshold swap on the routed wires. Its layout
 commit 76547d9 beside the locked limits, after ``make gds``, which rebuilt m5's DEF and netlist) ended in
 ``SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` with
 nothing pending, and the project's own checks passed on the same clone (runs/signoff_w6.rst). w6 wrote m5's figures
-to runs/signoff.csv. The release run, which compares them with the release bars applied, has not been run.
+to runs/signoff.csv. The release run s9 (``signoff run signoff/dalkeith_ibuf.toml --release`` on a clean clone of
+the release commit 3a3e9ce beside the locked limits, after ``make gds``, which rebuilt m5's DEF) ended in
+``SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (runs/signoff_s9.rst).
 
 What differs from release 2.0
 -----------------------------

@@ -494,7 +494,7 @@ area over the core. The records named in the last column tell what each run deci
      - 2,173
      - 0
      - 47,058 (67%)
-     - *Release 2.1's build*, the bus slave's input registers with the extra hold uncertainty; whole run w6
+     - *Release 2.1's build*, the bus slave's input registers with the extra hold uncertainty; whole run w6, release run s9
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain:

@@ -21,8 +21,10 @@ domains. The whole sign-off run w6 on a clean clone of commit 76547d9 beside the
 DEF and netlist) and ended in
 `SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
 nothing pending, and the project's own checks passed on the same clone (runs/signoff_w6.rst). w6 wrote the figures
-of m5 to `runs/signoff.csv`; the release run, which compares them on a clean clone of a release commit, has not been
-run for release 2.1. Each earlier release is built from its own release commit:
+of m5 to `runs/signoff.csv`. Release 2.1 is released: the release run s9 on a clean clone of the release commit
+3a3e9ce beside the locked limits rebuilt m5 (the same DEF) and ended in
+`SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the figures within the record (runs/signoff_s9.rst). Each release is built from its own release
+commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
@@ -30,9 +32,9 @@ run for release 2.1. Each earlier release is built from its own release commit:
 | 1.1 | e5, FRAME_DROPS counts packer losses, an ECO on r18 | 4727db7 | `make eco` | s4, runs/signoff_s4.rst |
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
 | 2.0 | n16, a new build of release 1.2's RTL with clock gates and spare cells | 938fc94 | `make gds` | s8, runs/signoff_s8.rst (s7 on 19e68c8 failed on the mutant bar with release 1.2's bench, runs/signoff_s7.rst; whole run w4, runs/signoff_w4.rst) |
-| 2.1 | m5, four RTL faults mended, macro clock pins within their domains | not yet released (sign-off run w6 on 76547d9) | `make gds` | not run (whole run w6, runs/signoff_w6.rst) |
+| 2.1 | m5, four RTL faults mended, macro clock pins within their domains | 3a3e9ce | `make gds` | s9, runs/signoff_s9.rst (whole run w6 on 76547d9, runs/signoff_w6.rst; w5 on m4 failed on one hold endpoint, runs/signoff_w5.rst) |
 
-The release runs of releases 1.0 to 2.0 gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release
+The release runs gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release
 commit beside the locked limits, and the project's own checks passed on the same layout. Release 2.0's clock tree check left the macro clock
 pins out, and counted with them its layout n16 misses the skew and insertion limits (the table below). The routed
 picture and the placement picture are of m5 (commit 76547d9), the ECO picture of e9 (commit 13c066f).
