@@ -57,6 +57,7 @@ module ibuf_lane_read (
   logic [1:0]  lock_lane;
   logic [1:0]  miss_count;
   logic        expected;
+  logic        exact;
   logic        lane_ok;
   logic        lock_clock;
 
@@ -223,8 +224,10 @@ module ibuf_lane_read (
     end
   end
 
-  // a count already past a lowered spacing is due at once
+  // A locked lane whose count is already past a lowered spacing checks its next block. A searching lane locks
+  // only on a marker exactly the spacing after its candidate, and one whose count has passed it searches again.
   assign expected = (position >= spacing);
+  assign exact = (position == spacing);
   assign lane_ok = blk_marker && (blk_marker_lane == lock_lane);
 
   ibuf_clock_gate u_gate_lock (
@@ -250,7 +253,7 @@ module ibuf_lane_read (
           end
         end
         CANDIDATE: begin
-          if (expected && lane_ok) begin
+          if (exact && lane_ok) begin
             lock_state <= LOCKED;
             miss_count <= 2'd0;
             position <= 16'd1;
