@@ -144,6 +144,7 @@ check-cases:
 	@failed=0; \
 	$(call expect_miss,clock_late_source,$(call layout_session,clock_tree,func,slow,tests/cases/clock_late_source.sdc,$(CHECK_BUILD)/cases/clock_late_source.rpt,$(CHECK_BUILD)/cases/clock_late_source.session.log)); \
 	$(call expect_miss,clock_late_macro,$(call layout_session,clock_tree,func,slow,tests/cases/clock_late_macro.sdc,$(CHECK_BUILD)/cases/clock_late_macro.rpt,$(CHECK_BUILD)/cases/clock_late_macro.session.log)); \
+	$(call expect_miss,clock_late_fall,$(call layout_session,clock_tree,shift,slow,tests/cases/clock_late_fall.sdc,$(CHECK_BUILD)/cases/clock_late_fall.rpt,$(CHECK_BUILD)/cases/clock_late_fall.session.log)); \
 	$(call expect_miss,gray_slow_bit,$(call layout_session,gray_report,func,slow,tests/cases/gray_slow_bit.sdc,$(CHECK_BUILD)/cases/gray_slow_bit.rpt,$(CHECK_BUILD)/cases/gray_slow_bit.session.log)); \
 	$(call expect_refusal,excerpt_hclk_unconstrained,$(call layout_session,path_excerpts,func,slow,tests/cases/excerpt_hclk_unconstrained.sdc,$(CHECK_BUILD)/cases/excerpt_hclk_unconstrained.rpt,$(CHECK_BUILD)/cases/excerpt_hclk_unconstrained.session.log)); \
 	$(call expect_miss,slvt_heavy,python3 scripts/vt_share.py tests/cases/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --report $(CHECK_BUILD)/cases/slvt_heavy.rpt); \

@@ -17,15 +17,53 @@ if {$mode eq "func"} {
   fail_to_run "mode $mode is neither func nor shift"
 }
 
-# Insertion is the late rising arrival at each clock pin, from the clock's source port, so it carries the
-# late derate of the constraints. Skew is the spread of those same arrivals over the domain.
-proc rise_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
+# Insertion is the late arrival of the active edge at each clock pin, from the clock's source port, so it carries
+# the late derate of the constraints. A flop and a macro take the rising edge. A latch takes the edge that opens
+# it, which for the lockup latches is the falling one, and at the slow corner the scan clock legs pass that edge
+# about 25 ps after the rising one. Skew is the spread of those same arrivals over the domain.
+set ::active_edges [dict create]
+proc active_edge {pin} {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[dict exists $::active_edges $master]} {
+    return [dict get $::active_edges $master]
+  }
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  set edge ""
+  if {[llength $lib_cell] > 0} {
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if {[[$arc_set from] name] ne [get_property $pin lib_pin_name] || \
+            [lsearch -exact {"Reg Clk to Q" "Latch En to Q"} [$arc_set role]] < 0} {
+        continue
+      }
+      set edge [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  if {$edge eq ""} {
+    if {[llength $lib_cell] == 0 || ![[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      fail_to_run "no clock-to-output arc on [get_full_name $pin] ($master)"
+    }
+    set edge rise
+  }
+  dict set ::active_edges $master $edge
+  return $edge
+}
+
+# a falling arrival counts from the clock's falling edge
+proc active_arrival {pin clock} {
+  set edge [active_edge $pin]
+  set arrival [get_property $pin arrival_max_$edge]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    fail_to_run "no rising clock arrival at [get_full_name $pin] ($arrival)"
+    fail_to_run "no [expr {$edge eq "rise" ? "rising" : "falling"}] clock arrival at [get_full_name $pin] ($arrival)"
+  }
+  if {$edge eq "fall"} {
+    incr ::falling_pins
+    set arrival [expr {$arrival - [lindex [$clock waveform] 1] / [sta::unit_scale time]}]
   }
   return $arrival
 }
+set ::falling_pins 0
 
 # Slew is the worse of the late rise and fall at the clock pin. A pin without a computed slew stops the
 # check, since a zero would pass for a sharp edge.
@@ -85,7 +123,7 @@ foreach clock_name $clocks {
     if {[lsearch -exact $counted [get_full_name $pin]] >= 0} {
       continue
     }
-    set arrival [rise_arrival $pin]
+    set arrival [active_arrival $pin $clock]
     set slew [clock_slew $pin]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     lappend counted [get_full_name $pin]
@@ -153,6 +191,8 @@ puts $report [format $line clock registers "earliest (ps)" "latest (ps)" "skew (
 foreach row $rows {
   puts $report [format $line {*}$row]
 }
+puts $report ""
+puts $report "Latch clock pins are taken at their opening edge, the falling one at $::falling_pins pins."
 if {[llength $unclocked] > 0} {
   puts $report ""
   puts $report "[llength $unclocked] register clock pins have no clock of this mode, for example [lindex $unclocked 0]"
