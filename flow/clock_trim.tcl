@@ -184,6 +184,49 @@ foreach group $groups {
   }
 }
 
+# Lockup latches open on the falling edge, which the scan clock legs pass about 25 ps after the rising one at the
+# slow corner, so in shift mode a lockup can open well after the core tree's latest register. A lockup whose
+# falling arrival lies more than the window after the median is fed from the net above its leaf buffer, where
+# that keeps it inside the window.
+set_mode shift
+set falling_edge [expr {[lindex [[get_clocks scan_clk] waveform] 1] / [sta::unit_scale time]}]
+set_mode func
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} {
+    continue
+  }
+  set clock_iterm [$latch findITerm CLK]
+  set clock_net [$clock_iterm getNet]
+  set opening [expr {[get_property [get_pins [$latch getName]/CLK] arrival_max_fall] - $falling_edge}]
+  if {$opening <= $high} {
+    continue
+  }
+  set driver [trim_driver $clock_net]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: no branch above" [$latch getName] $opening \
+            $median]
+    continue
+  }
+  set gain [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_fall] - \
+                    [get_property [get_pins [$driver getName]/A] arrival_max_fall]}]
+  if {$opening - $gain < $low} {
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: %.1f ps earlier is too early" \
+            [$latch getName] $opening $median $gain]
+    continue
+  }
+  if {!$started} {
+    global_route -start_incremental
+    set started 1
+  }
+  set upper [[$driver findITerm A] getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $upper
+  puts [format "clock trim: %s opens at %.1f ps against %.1f, fed from %s, %.1f ps earlier" [$latch getName] \
+          $opening $median [$upper getName] $gain]
+  lappend touched $clock_net $upper
+  incr count
+}
+
 if {$count > 0} {
   # only the new buffers and the resized gates move: every other cell is locked while they are legalized
   set held {}

@@ -118,7 +118,7 @@ $(results)/5_1_grt.odb: $(stamps)/grt.sum | $(results)/4_cts.odb
 	  TRIM_INPUT=5_1_grt.odb TRIM_OUTPUT=5_1_grt.odb
 
 $(stamps)/droute.sum: $(stamps)/grt.sum FORCE
-	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks) flow/gate_split.tcl flow/clock_trim.tcl flow/vt_swap.tcl,$(call settings,$(droute_names)) $(pnr_variables))
+	$(call content_stamp,$@,$(stamps)/grt.sum $(pnr_hooks) flow/gate_split.tcl flow/clock_trim.tcl flow/cut_resistance.tcl flow/vt_swap.tcl,$(call settings,$(droute_names)) $(pnr_variables))
 
 $(results)/5_2_route.odb: $(stamps)/droute.sum | $(results)/5_1_grt.odb
 	$(orfs) do-5_2_route
@@ -131,7 +131,7 @@ $(results)/5_route.odb: $(stamps)/fill.sum | $(results)/5_2_route.odb
 
 # final database, DEF, netlist and parasitics, then the merged GDS
 $(stamps)/finish.sum: $(stamps)/fill.sum FORCE
-	$(call content_stamp,$@,$(stamps)/fill.sum flow/final.tcl,$(call settings,$(finish_names)))
+	$(call content_stamp,$@,$(stamps)/fill.sum flow/final.tcl flow/cut_resistance.tcl,$(call settings,$(finish_names)))
 
 $(results)/6_final.def: $(stamps)/finish.sum | $(results)/5_route.odb
 	$(orfs) do-finish
