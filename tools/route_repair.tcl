@@ -1,3 +1,5 @@
+# every extraction here counts the vias
+source $::env(IBUF_FLOW)/cut_resistance.tcl
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 
 # Leaf nets of the gated packer branches come out longer than the tree builder foresaw, so the trees are evened
