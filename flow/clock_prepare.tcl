@@ -17,8 +17,39 @@ $mux setLocation [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}] [[$block g
 $mux setPlacementStatus PLACED
 detailed_placement
 
-# The tree builder would move the mux towards its sinks, so it stays fixed until the tree is built.
-$mux setPlacementStatus FIRM
+# Each lane clock mux stands beside its rxclk pin on the west edge, and the bus clock's beside the hclk pin, since
+# the pin drives the mux over the wire alone: a lane mux that placement left 52 um in gave its input 335 ps of slew
+# at SS, over the 320 ps limit.
+set clock_muxes [list $mux]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_rx_clock_mux\.u_mux$} [$inst getName] -> lane]} {
+    set port "rxclk\[$lane\]"
+  } elseif {[$inst getName] eq "u_hclk_mux.u_mux"} {
+    set port hclk
+  } else {
+    continue
+  }
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 972 "no pin $port for the clock mux [$inst getName]"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend clock_muxes $inst
+}
+if {[llength $clock_muxes] != 18} {
+  utl::error FLW 973 "[llength $clock_muxes] clock muxes found, 18 expected"
+}
+detailed_placement
+
+# The tree builder would move the muxes towards their sinks, so they stay fixed until the tree is built.
+foreach inst $clock_muxes {
+  $inst setPlacementStatus FIRM
+}
 
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. Their clock
 # pins therefore leave the clock nets here and join the register tree once it is built.

@@ -102,9 +102,10 @@ export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export CTS_SCAN_BAND = 4
 export CTS_MACRO_REACH = 40
 
-# routing, with the scan clock legs timed again on the global routes, and gated clock groups that come out more
-# than this many ps from the core tree's median on routed wires trimmed back
-export CLOCK_TRIM_WINDOW = 25
+# routing, with the scan clock legs timed again on the global routes, and gated clock groups and lockup latches
+# that come out of the span of the core tree's ungated registers on routed wires, widened to this many ps, trimmed
+# back
+export CLOCK_TRIM_WINDOW = 55
 export PRE_GLOBAL_ROUTE_TCL = $(IBUF_FLOW)/global_route.tcl
 export SCAN_CLOCK_LEAD = 15
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -13,8 +13,8 @@ read_sdc -mode shift $::env(IBUF_SHIFT_SDC)
 # 10 ps short of hold in sign-off where this repair had met them with 3 ps to spare. The repair therefore gives
 # their clock 20 ps more hold uncertainty than the constraints, and so to every register of the bus slave that
 # takes a bus input: sign-off found its write data 0.7 ps short on n9, and its phase registers 2.4 ps short on m4,
-# where the repair had left 3 ps. The mean arrival is taken when the constraints are read, before the clock trim
-# moves a few gated groups.
+# where the repair had left 3 ps. The mean arrival is taken when the constraints are read, and they are read again
+# after the clock trim.
 set_clock_uncertainty -hold 28 [get_pins {g_lane*.u_lane.u_write.rx_*_q*/CLK u_ahb.request_*/CLK u_ahb.phase_*/CLK
                                           u_ahb.state*/CLK u_ahb.hreadyout*/CLK u_ahb.hresp*/CLK}]
 set_mode func
