@@ -23,21 +23,27 @@ repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -e
 extract_parasitics -for_timing {*}$extraction
 set ::gate_split_pass repaired
 source $::env(IBUF_FLOW)/gate_split.tcl
-set clock_moves $::gate_split_count
 
-# Gated groups still outside the core tree's window are trimmed in two rounds on extracted wires
-# (flow/clock_trim.tcl), and their moves repaired with the split's.
+# Gated groups and lockup latches still outside the core tree's window are trimmed in three rounds on extracted
+# wires (flow/clock_trim.tcl), a fourth takes back the changes that came out worse, and their moves are repaired
+# with the split's.
 set ::clock_trim_window $::env(CLOCK_TRIM_WINDOW)
-foreach round {1 2} {
+foreach round {1 2 3 4} {
   extract_parasitics -for_timing {*}$extraction
   set ::clock_trim_round $round
+  set ::clock_trim_verify_only [expr {$round == 4}]
   source $::env(IBUF_FLOW)/clock_trim.tcl
-  incr clock_moves $::clock_trim_count
 }
-if {$clock_moves > 0} {
-  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -extract_args $extraction \
-    -repair_args {-skip_last_gasp}
-}
+# The port budgets count from the mean clock arrival, which the tree repair, the splits and the trims have moved
+# since the constraints were read, so both modes' constraints are read again ahead of the last repair and the
+# threshold swap.
+set_mode func
+read_sdc $::env(IBUF_SDC)
+set_mode shift
+read_sdc -mode shift $::env(IBUF_SHIFT_SDC)
+set_mode func
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -extract_args $extraction \
+  -repair_args {-skip_last_gasp}
 
 # Cells with slack to spare go to higher thresholds, in both modes, timed on the routed wires extracted here for
 # the timer, since the repair leaves its own working parasitics behind.
