@@ -12,9 +12,33 @@ extract_parasitics -for_timing {*}$extraction
 set ::gate_split_pass routed
 source $::env(IBUF_FLOW)/gate_split.tcl
 
+# both modes, for the trim and the repairs
+source $::env(IBUF_FLOW)/shift_mode.tcl
+
+# Gated groups and lockup latches still outside the core tree's window are trimmed in three rounds on extracted
+# wires (flow/clock_trim.tcl), and a fourth takes back the changes that came out worse. The trim comes ahead of the
+# first repair, so that hold is padded against the tree as it stays.
+set ::clock_trim_window $::env(CLOCK_TRIM_WINDOW)
+foreach round {1 2 3 4} {
+  extract_parasitics -for_timing {*}$extraction
+  set ::clock_trim_round $round
+  set ::clock_trim_verify_only [expr {$round == 4}]
+  source $::env(IBUF_FLOW)/clock_trim.tcl
+}
+
+# The port budgets count from the mean clock arrival, which the tree repair, the splits and the trims move, so
+# both modes' constraints are read again ahead of each repair.
+proc read_constraints {} {
+  set_mode func
+  read_sdc $::env(IBUF_SDC)
+  set_mode shift
+  read_sdc -mode shift $::env(IBUF_SHIFT_SDC)
+  set_mode func
+}
+
 # Setup to the flow's margin and hold to 3 ps, on extracted wires, in both modes. Hold is repaired only here, and
 # again below where the second split moves clocks.
-source $::env(IBUF_FLOW)/shift_mode.tcl
+read_constraints
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -extract_args $extraction \
   -repair_args {-skip_last_gasp}
 
@@ -23,25 +47,7 @@ repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -e
 extract_parasitics -for_timing {*}$extraction
 set ::gate_split_pass repaired
 source $::env(IBUF_FLOW)/gate_split.tcl
-
-# Gated groups and lockup latches still outside the core tree's window are trimmed in three rounds on extracted
-# wires (flow/clock_trim.tcl), a fourth takes back the changes that came out worse, and their moves are repaired
-# with the split's.
-set ::clock_trim_window $::env(CLOCK_TRIM_WINDOW)
-foreach round {1 2 3 4} {
-  extract_parasitics -for_timing {*}$extraction
-  set ::clock_trim_round $round
-  set ::clock_trim_verify_only [expr {$round == 4}]
-  source $::env(IBUF_FLOW)/clock_trim.tcl
-}
-# The port budgets count from the mean clock arrival, which the tree repair, the splits and the trims have moved
-# since the constraints were read, so both modes' constraints are read again ahead of the last repair and the
-# threshold swap.
-set_mode func
-read_sdc $::env(IBUF_SDC)
-set_mode shift
-read_sdc -mode shift $::env(IBUF_SHIFT_SDC)
-set_mode func
+read_constraints
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 -extract_args $extraction \
   -repair_args {-skip_last_gasp}
 
