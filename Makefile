@@ -6,6 +6,8 @@ IBUF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# parasitics of the routed layout that the project's own layout checks read (mk/checks.mk)
+CHECK_PARASITICS ?= build/parasitics/6_final.spef
 
 include tools/tools.mk
 include flow/config.mk

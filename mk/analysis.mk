@@ -57,7 +57,7 @@ hold_need = python3 scripts/hold_need.py $(HOLD_DIR)/buffers.tsv --slack $(HOLD_
 
 .PHONY: hold-need hold-need-cases
 hold-need: CHECK_BUILD = $(HOLD_DIR)
-hold-need:
+hold-need: check-parasitics
 	$(require_run_name)
 	HOLD_TABLE=$(HOLD_DIR)/buffers.tsv $(call layout_session,hold_buffer_delay,func,fast,$(CHECK_FUNC_SDC),$(HOLD_DIR)/delay_func.tsv,$(HOLD_DIR)/delay_func.log) \
 	  || { tail -n 5 $(HOLD_DIR)/delay_func.log; exit 2; }

@@ -5,8 +5,8 @@ check_reports := build/flow/reports/asap7/dalkeith_ibuf/$(CHECK_VARIANT)
 
 # inputs, the routed layout by default
 CHECK_DEF ?= $(check_results)/6_final.def
-CHECK_SPEF_SLOW ?= $(check_results)/6_final.spef
-CHECK_SPEF_FAST ?= $(check_results)/6_final.spef
+CHECK_SPEF_SLOW ?= $(CHECK_PARASITICS)
+CHECK_SPEF_FAST ?= $(CHECK_PARASITICS)
 CHECK_NETLIST ?= $(check_results)/6_final.v
 CHECK_CHAIN_LIST ?= $(check_reports)/3_scan_chains.txt
 CHECK_FUNC_SDC ?= constraints/func.sdc
@@ -38,6 +38,24 @@ check_libs = $(foreach vt,$(check_vts),$(foreach group,AO INVBUF OA SEQ SIMPLE, 
   $(firstword $(wildcard $(check_platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))) \
   $(foreach macro,$(check_macros),$(check_platform)/lib/NLDM/$(macro).lib)
 
+# Parasitics of the routed DEF extracted by OpenROAD with the platform's rules and via resistances, as the sign-off
+# extracts them, for every layout session. The router's own SPEF put lockup latches 12 to 16 ps earlier. They are
+# extracted again when the DEF or the scripts change content, and never build the layout.
+CHECK_EXTRACT ?= openroad -no_splash -threads $(or $(THREADS),8) -exit
+.PHONY: check-parasitics
+check-parasitics:
+	@test -s $(CHECK_DEF) || { echo "check-parasitics: no routed DEF at $(CHECK_DEF)"; exit 2; }
+	@mkdir -p $(dir $(CHECK_PARASITICS))
+	@sha256sum $(CHECK_DEF) scripts/extract_parasitics.tcl flow/cut_resistance.tcl | sed 's@ .*/@ @' > $(CHECK_PARASITICS).sum.new; \
+	if [ -s $(CHECK_PARASITICS) ] && cmp -s $(CHECK_PARASITICS).sum.new $(CHECK_PARASITICS).sum; then \
+	  rm $(CHECK_PARASITICS).sum.new; exit 0; fi; \
+	echo "extracting the parasitics of $(CHECK_DEF) into $(CHECK_PARASITICS)"; \
+	CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECK_DEF) CHECK_RCX_RULES=$(check_platform)/rcx_patterns.rules \
+	  CHECK_SPEF_OUT=$(CHECK_PARASITICS).part PLATFORM_DIR=$(check_platform) timeout $(CHECK_SECONDS) $(CHECK_EXTRACT) \
+	  scripts/extract_parasitics.tcl > $(dir $(CHECK_PARASITICS))extract.log 2>&1 \
+	  || { tail -n 5 $(dir $(CHECK_PARASITICS))extract.log; rm -f $(CHECK_PARASITICS).sum.new; exit 2; }; \
+	mv $(CHECK_PARASITICS).part $(CHECK_PARASITICS); mv $(CHECK_PARASITICS).sum.new $(CHECK_PARASITICS).sum
+
 # one layout session: script, mode, corner, SDC, report, log
 check_corner_lib = $(if $(filter slow,$(1)),SS,FF)
 check_corner_spef = $(if $(filter slow,$(1)),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST))
@@ -68,7 +86,7 @@ collect_session = report=$(CHECK_BUILD)/$(1)_$(2)_$(3).rpt; rm -f $$report; \
   else tail -n 5 $(CHECK_BUILD)/$(1)_$(2)_$(3).log; echo "$(1): mode $(2) at corner $(3) did not run (status $$result)"; fi;
 
 # skew and insertion per domain, func at both corners, scan_clk over every tree in shift
-check-clock-tree:
+check-clock-tree: check-parasitics
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; rm -f $(CHECK_BUILD)/clock_tree.rpt; \
 	$(call collect_session,clock_tree,func,slow,$(CHECK_BUILD)/clock_tree.rpt) \
@@ -78,7 +96,7 @@ check-clock-tree:
 	if [ -s $(CHECK_BUILD)/clock_tree.rpt ]; then cat $(CHECK_BUILD)/clock_tree.rpt; fi; exit $$status
 
 # the per-bus Gray pointer report of the hand-off
-check-gray:
+check-gray: check-parasitics
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; rm -f $(CHECK_BUILD)/gray_report.rpt; \
 	$(call collect_session,gray_report,func,slow,$(CHECK_BUILD)/gray_report.rpt) \
@@ -139,7 +157,7 @@ expect_refusal = status=0; $(2) > $(CHECK_BUILD)/cases/$(1).log 2>&1 || status=$
   if [ $$status -eq 2 ]; then echo "case $(1): refused as expected"; \
   else echo "case $(1): status $$status, not the expected refusal"; tail -n 5 $(CHECK_BUILD)/cases/$(1).log; failed=1; fi
 
-check-cases:
+check-cases: check-parasitics
 	@mkdir -p $(CHECK_BUILD)/cases
 	@failed=0; \
 	$(call expect_miss,clock_late_source,$(call layout_session,clock_tree,func,slow,tests/cases/clock_late_source.sdc,$(CHECK_BUILD)/cases/clock_late_source.rpt,$(CHECK_BUILD)/cases/clock_late_source.session.log)); \

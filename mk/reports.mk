@@ -17,7 +17,7 @@ endef
 
 # clock trees, Gray pointer buses and path excerpts of the routed layout, copied to the run records when all ran
 layout-reports: CHECK_BUILD = $(REPORTS)/sessions
-layout-reports:
+layout-reports: check-parasitics
 	$(require_run_name)
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
@@ -53,7 +53,7 @@ hold_stage_names = tree=$(REPORTS)/hold/tree.names grt=$(REPORTS)/hold/grt.names
 
 .PHONY: hold-buffers
 hold-buffers: CHECK_BUILD = $(REPORTS)/hold
-hold-buffers:
+hold-buffers: check-parasitics
 	$(require_run_name)
 	@mkdir -p $(CHECK_BUILD)
 	HOLD_DB=$(check_results)/4_1_cts.odb HOLD_LIST=$(CHECK_BUILD)/tree.names \

@@ -20,7 +20,7 @@ if {$mode eq "func"} {
 # Insertion is the late arrival of the active edge at each clock pin, from the clock's source port, so it carries
 # the late derate of the constraints. A flop and a macro take the rising edge. A latch takes the edge that opens
 # it, which for the lockup latches is the falling one, and at the slow corner the scan clock legs pass that edge
-# about 25 ps after the rising one. Skew is the spread of those same arrivals over the domain.
+# about 25 ps after the rising one.
 set ::active_edges [dict create]
 proc active_edge {pin} {
   set cell [get_cells -of_objects $pin]
@@ -50,18 +50,26 @@ proc active_edge {pin} {
   return $edge
 }
 
-# a falling arrival counts from the clock's falling edge
+# Late and early arrival of the active edge, a falling one counted from the clock's falling edge. Skew is judged
+# on the late arrivals and again on the arrivals midway between early and late, which spread wider where a pin's
+# early path is much faster, as the sign-off's clock figure takes them.
 proc active_arrival {pin clock} {
   set edge [active_edge $pin]
-  set arrival [get_property $pin arrival_max_$edge]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    fail_to_run "no [expr {$edge eq "rise" ? "rising" : "falling"}] clock arrival at [get_full_name $pin] ($arrival)"
+  set arrivals {}
+  foreach side {max min} {
+    set arrival [get_property $pin arrival_${side}_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      fail_to_run "no [expr {$edge eq "rise" ? "rising" : "falling"}] clock arrival at [get_full_name $pin] ($arrival)"
+    }
+    if {$edge eq "fall"} {
+      set arrival [expr {$arrival - [lindex [$clock waveform] 1] / [sta::unit_scale time]}]
+    }
+    lappend arrivals $arrival
   }
   if {$edge eq "fall"} {
     incr ::falling_pins
-    set arrival [expr {$arrival - [lindex [$clock waveform] 1] / [sta::unit_scale time]}]
   }
-  return $arrival
+  return $arrivals
 }
 set ::falling_pins 0
 
@@ -119,11 +127,20 @@ foreach clock_name $clocks {
   set macro_latest ""
   set worst_slew 0.0
   set slew_sum 0.0
+  set middle_earliest ""
+  set middle_latest ""
   foreach pin [concat [all_registers -clock_pins -clock $clock] [dict get $macro_pins $clock_name]] {
     if {[lsearch -exact $counted [get_full_name $pin]] >= 0} {
       continue
     }
-    set arrival [active_arrival $pin $clock]
+    lassign [active_arrival $pin $clock] arrival early
+    set middle [expr {($arrival + $early) / 2.0}]
+    if {$middle_earliest eq "" || $middle < $middle_earliest} {
+      set middle_earliest $middle
+    }
+    if {$middle_latest eq "" || $middle > $middle_latest} {
+      set middle_latest $middle
+    }
     set slew [clock_slew $pin]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     lappend counted [get_full_name $pin]
@@ -151,15 +168,16 @@ foreach clock_name $clocks {
   }
 
   if {$registers == 0} {
-    lappend rows [list $clock_name 0 - - - - - - "no registers found" - -]
+    lappend rows [list $clock_name 0 - - - - - - - "no registers found" - -]
     incr misses
     continue
   }
 
   # macro clock pins count in the domain like any register
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  set middle_skew [expr {$middle_latest - $middle_earliest}]
   set verdict pass
-  if {$skew > $skew_limit || [lindex $latest 0] > $insertion_limit} {
+  if {$skew > $skew_limit || $middle_skew > $skew_limit || [lindex $latest 0] > $insertion_limit} {
     set verdict miss
     incr misses
   }
@@ -168,7 +186,7 @@ foreach clock_name $clocks {
     set macro_column [format "%d, %.1f to %.1f" $macros $macro_earliest $macro_latest]
   }
   lappend rows [list $clock_name $registers [format %.1f [lindex $earliest 0]] [format %.1f [lindex $latest 0]] \
-                  [format %.1f $skew] [format %.1f $worst_slew] [format %.1f [expr {$slew_sum / ($registers + $macros)}]] \
+                  [format %.1f $skew] [format %.1f $middle_skew] [format %.1f $worst_slew] [format %.1f [expr {$slew_sum / ($registers + $macros)}]] \
                   $macro_column $verdict [lindex $earliest 1] [lindex $latest 1]]
 }
 
@@ -185,8 +203,8 @@ foreach pin [all_registers -clock_pins] {
 set report [open $::env(CHECK_REPORT) w]
 puts $report "Clock tree, mode $mode, corner $corner, limits $skew_limit ps skew and $insertion_limit ps insertion"
 puts $report ""
-set line "| %-9s | %9s | %13s | %11s | %9s | %16s | %15s | %-24s | %-6s | %s | %s |"
-puts $report [format $line clock registers "earliest (ps)" "latest (ps)" "skew (ps)" "worst slew (ps)" \
+set line "| %-9s | %9s | %13s | %11s | %9s | %16s | %16s | %15s | %-24s | %-6s | %s | %s |"
+puts $report [format $line clock registers "earliest (ps)" "latest (ps)" "skew (ps)" "midway skew (ps)" "worst slew (ps)" \
                 "mean slew (ps)" "macro clock pins (ps)" result "earliest pin" "latest pin"]
 foreach row $rows {
   puts $report [format $line {*}$row]
