@@ -328,18 +328,30 @@ foreach group $groups {
   }
 }
 
-# A lockup whose opening lies more than the window after the median is fed from the net above its leaf buffer,
-# where that keeps it inside the window.
+# A lockup that opens more than 10 ps after the window's middle is fed from the net above its leaf buffer, where
+# that keeps it no more than 15 ps before the middle. The router's extraction puts the lane trees' lockups 12 to
+# 16 ps earlier than the sign-off's extraction does (layout k9), so the middle rather than the window's end is the
+# mark, and at the fast corner the legs pass the falling edge relatively earlier, which bounds the move.
 foreach entry $latches {
   lassign $entry latch opening
   set name [$latch getName]
   set tried [expr {[dict exists $::clock_trim_tried $name] ? [dict get $::clock_trim_tried $name] : {}}]
-  if {$::clock_trim_verify_only || $opening <= $high || [lsearch -exact $undone $name] >= 0 || \
+  if {$::clock_trim_verify_only || $opening <= $target + 10.0 || [lsearch -exact $undone $name] >= 0 || \
         [llength $tried] >= 2} {
     continue
   }
   set clock_iterm [$latch findITerm CLK]
   set clock_net [$clock_iterm getNet]
+
+  # The bus clock's lockup stays: its tree is the shortest at the fast corner, and fed from above it opened there
+  # 6 ps before the earliest register of shift mode (layout k10).
+  set root [trim_driver $clock_net]
+  while {$root ne "" && [regexp {^BUF} [[$root getMaster] getName]]} {
+    set root [trim_driver [[$root findITerm A] getNet]]
+  }
+  if {$root ne "" && [string match u_hclk_mux* [$root getName]]} {
+    continue
+  }
   set driver [trim_driver $clock_net]
   if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
     puts [format "clock trim: %s opens at %.1f ps against %.1f, left: no branch above" [$latch getName] $opening \
@@ -348,9 +360,7 @@ foreach entry $latches {
   }
   set gain [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_fall] - \
                     [get_property [get_pins [$driver getName]/A] arrival_max_fall]}]
-  # At the fast corner the legs pass the falling edge relatively earlier, so a lockup is kept in the later half
-  # of the window.
-  if {$opening - $gain < $target} {
+  if {$opening - $gain < $target - 15.0} {
     puts [format "clock trim: %s opens at %.1f ps against %.1f, left: %.1f ps earlier is too early" \
             [$latch getName] $opening $target $gain]
     continue
