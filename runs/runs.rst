@@ -9,8 +9,10 @@ routed runs on extracted wires, both corners annotated. From r12 on, slack is th
 and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1.1 on r18's database; e1 and e2
 give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Runs e6 to e9 are the ECO of
 release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack.
-Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, and m1 to m5 release 2.1's
-build of the mended RTL, with the slack of the flow's final report and, where given, the sign-off command's hold. Overflow is the global router's last count of tracks over
+Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, m1 to m5 release 2.1's
+build of the mended RTL and k1 to k11 release 2.2's, with the slack of the flow's final report and, where given, the
+sign-off command's hold. Of k1 to k11 only the overflow, markers and area of the kept stages are given, and from
+k10 the clock figures are on OpenROAD's extraction. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
 
@@ -495,9 +497,109 @@ area over the core. The records named in the last column tell what each run deci
      - 0
      - 47,058 (67%)
      - *Release 2.1's build*, the bus slave's input registers with the extra hold uncertainty; whole run w6, release run s9
+   * - k1
+     - GDS
+     - +35.0
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - *Release 2.2's build*, the mended RTL, via resistance, lockups fed from above (runs/build22.rst)
+   * - k2
+     - GDS
+     - +32.6
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - a window of 20 ps about the median, macro pins in the trim
+   * - k3
+     - GDS
+     - +33.4
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - the trim's changes measured and taken back
+   * - k4
+     - GDS
+     - -18.0
+     - 0
+     - 
+     - 2,500
+     - 
+     - 
+     - muxes beside their pins, five trim rounds
+   * - k5
+     - GDS
+     - +25.3
+     - 0
+     - 
+     - 2,500
+     - 
+     - 
+     - the trim's window kept from its first round
+   * - k6
+     - GDS
+     - +21.2
+     - 0
+     - 
+     - 2,500
+     - 
+     - 
+     - the window from the ungated registers' span
+   * - k7
+     - GDS
+     - +32.4
+     - 0
+     - 
+     - 2,500
+     - 0
+     - 47,491 (68%)
+     - constraints read again before the last repair; whole run w7, stopped (placed cells)
+   * - k8
+     - GDS
+     - +32.4
+     - 0
+     - 
+     - 2,500
+     - 0
+     - 47,491 (68%)
+     - k7 without via resistance in the routed repair, the same DEF
+   * - k9
+     - GDS
+     - +22.1
+     - 0
+     - 
+     - 2,500
+     - 0
+     - 47,431 (68%)
+     - the trim ahead of the first repair; whole run w8 passed, but k9 misses the clock check on OpenROAD's extraction
+   * - k10
+     - GDS
+     - +33.2
+     - 0
+     - 
+     - 2,500
+     - 
+     - 
+     - lane and bus lockups fed from above beyond 10 ps after the window's middle (shift FF miss)
+   * - k11
+     - GDS
+     - +22.1
+     - 0
+     - 
+     - 2,500
+     - 0
+     - 47,434 (68%)
+     - *Release 2.2's build*, the bus clock's lockup left in place; whole run w9
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
-latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain:
+latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain,
+and from k1 it takes each latch at its opening edge on parasitics with via resistance:
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +808,66 @@ latest register arrival, in ps; limits 60 and 380). From m1 the check counts the
      - 48.3
      - 344.8
      - 26.2 at most
+   * - k1
+     - 60.4
+     - 366.0
+     - 60.4
+     - 366.1
+     - 30.1 at most
+   * - k2
+     - 94.1
+     - 388.6
+     - 94.1
+     - 388.6
+     - 
+   * - k3
+     - 75.8
+     - 382.1
+     - 75.8
+     - 382.1
+     - 
+   * - k4
+     - 107.5
+     - 412.4
+     - 107.5
+     - 410.7
+     - 
+   * - k5
+     - 68.8
+     - 374.7
+     - 68.8
+     - 372.9
+     - 
+   * - k6
+     - 56.6
+     - 362.3
+     - 56.6
+     - 360.6
+     - 16.1 at most
+   * - k7
+     - 56.6
+     - 362.3
+     - 56.6
+     - 360.6
+     - 16.1 at most
+   * - k9
+     - 57.4
+     - 363.2
+     - 57.4
+     - 361.4
+     - 16.1 at most
+   * - k10
+     - 54.3
+     - 361.5
+     - 63.6 (FF)
+     - 359.7
+     - 
+   * - k11
+     - 54.3
+     - 361.5
+     - 54.3
+     - 359.7
+     - 35.3 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the
