@@ -194,3 +194,12 @@ ten, with 115,826 placed cells:
 
 Not run: the trim on OpenROAD's extraction, which the routed repair's session cannot read, and a release run of
 k11.
+
+Whole run w9
+============
+
+The whole run w9 on k11 (runs/signoff_w9.rst) passed every check but one item of the clocks check: scan_lockup_3_3,
+which the trim fed from clknet_2_0__f__034607_ in lane 15's tree, has 67.0 ps of slew at its clock pin at TT against
+60 ps. The trim checks the arrival that a move gives, not the slew, and the routed repair after it does not touch
+clock nets. The item stands in signoff/pending and k11 is not signed off. Not run: a layout with a slew bound on the
+lockup moves, and its whole run.

@@ -595,7 +595,7 @@ area over the core. The records named in the last column tell what each run deci
      - 2,500
      - 0
      - 47,434 (68%)
-     - *Release 2.2's build*, the bus clock's lockup left in place; whole run w9
+     - *Release 2.2's build*, the bus clock's lockup left in place; whole run w9 failed on one lockup's clock slew
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain,

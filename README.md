@@ -8,23 +8,25 @@ cells. Admission keeps per-port and per-class occupancy against XOFF/XON, guaran
 is implemented flat as `dalkeith_ibuf` on ASAP7 at 1.41 GHz, with 28 SRAM macros, sixteen lane clocks, hclk and
 scan_clk, in the modes `func` and `shift`.
 
-| Routed layout m5 (release 2.1's build) | Placement of m5 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
+| Routed layout k11 (release 2.2's build) | Placement of k11 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
 |---|---|---|
-| ![routed layout m5](doc/images/layout21.png) | ![placement of m5 with spare cells](doc/images/placement21.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
+| ![routed layout k11](doc/images/layout22.png) | ![placement of k11 with spare cells](doc/images/placement22.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
 
-The sources in `rtl/` hold release 2.0's design with four faults mended: LANE_OVERFLOW of a lane in reset, the lock
-past a lowered MARKER_SPACING, the marker period of an aligned port, and the AHB crossing registers under an
-asynchronous hresetn. The bench in `tb/` gains a phase for each of the first three, which fails on release 2.0's RTL,
-and `make check-ahb-reset-skew` checks the fourth. `make gds` builds release 2.1's layout m5 from them
-(runs/build21.rst), at release 1.0's outline, pins and abstract, with the macro clock pins held within their clock
-domains. The whole sign-off run w6 on a clean clone of commit 76547d9 beside the locked limits rebuilt m5 (the same
-DEF and netlist) and ended in
-`SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
-nothing pending, and the project's own checks passed on the same clone (runs/signoff_w6.rst). w6 wrote the figures
-of m5 to `runs/signoff.csv`. Release 2.1 is released: the release run s9 on a clean clone of the release commit
-3a3e9ce beside the locked limits rebuilt m5 (the same DEF) and ended in
-`SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the figures within the record (runs/signoff_s9.rst). Each release is built from its own release
-commit:
+The sources in `rtl/` hold release 2.1's design with the marker lock's search mended: a searching lane locks only
+on a marker exactly MARKER_SPACING blocks after its candidate, also when MARKER_SPACING is lowered during the search.
+The bench's lanes run gains a phase for it, which fails on release 2.1's RTL. The clock tree check takes each latch
+at the edge that opens it, reads parasitics that OpenROAD extracts from the routed DEF with via resistance, as the
+sign-off does, and judges skew on late arrivals and midway between early and late. On release 2.1's layout it
+finds the lockup latches 62.3 ps after the earliest register in shift mode at SS.
+`make gds` builds release 2.2's layout k11 (runs/build22.rst), at release 1.0's outline, pins and abstract, with the
+clock muxes beside their pins and a clock trim that measures its changes on the routed tree. **k11 is not signed
+off.** The whole sign-off run w9 on a clean clone of commit e84b064 beside the locked limits rebuilt k11 from an
+empty build folder (the same DEF and netlist) and ended in
+`SIGNOFF FAIL dalkeith_ibuf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`:
+one lockup latch's clock pin has 67.0 ps of slew at TT against the limit of 60 ps (scan_lockup_3_3, where the clock
+trim fed it from an upper branch of its lane's tree). That item stands in `signoff/pending`, and everything else
+passed, the project's own checks on the same clone included (runs/signoff_w9.rst). w9 wrote the figures of k11 to
+`runs/signoff.csv`. Release 2.1 (m5) stays the released build. Each release is built from its own release commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
@@ -33,11 +35,13 @@ commit:
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
 | 2.0 | n16, a new build of release 1.2's RTL with clock gates and spare cells | 938fc94 | `make gds` | s8, runs/signoff_s8.rst (s7 on 19e68c8 failed on the mutant bar with release 1.2's bench, runs/signoff_s7.rst; whole run w4, runs/signoff_w4.rst) |
 | 2.1 | m5, four RTL faults mended, macro clock pins within their domains | 3a3e9ce | `make gds` | s9, runs/signoff_s9.rst (whole run w6 on 76547d9, runs/signoff_w6.rst; w5 on m4 failed on one hold endpoint, runs/signoff_w5.rst) |
+| 2.2 | k11, the marker lock's search mended, lockup latches within their domain | not released: whole run w9 on e84b064 failed on one clock slew item | `make gds` | not run (whole run w9, runs/signoff_w9.rst; w8 on k9 passed, but k9 misses the present clock check, runs/signoff_w8.rst; w7 on k7 was stopped, runs/signoff_w7.rst) |
 
-The release runs gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release
-commit beside the locked limits, and the project's own checks passed on the same layout. Release 2.0's clock tree check left the macro clock
-pins out, and counted with them its layout n16 misses the skew and insertion limits (the table below). The routed
-picture and the placement picture are of m5 (commit 76547d9), the ECO picture of e9 (commit 13c066f).
+The release runs gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
+limits, and the project's own checks passed on the same layout. Release 2.1's clock tree check took the lockup latches
+at their rising edge and read the router's parasitics; with the present check its layout m5 misses the skew limit
+in shift mode (the table below). The routed picture and the placement picture are of k11 (commit
+e84b064), the ECO picture of e9 (commit 13c066f).
 
 The patches of releases 1.1 and 1.2 (`eco/eco1.patch`, `eco/eco2.patch`) and the ECO stage that applied them
 (`mk/eco.mk`, `flow/eco.tcl`, `flow/eco_cones.py`, `flow/eco_chains.tcl`, `eco/design_json.py`,
@@ -45,42 +49,43 @@ The patches of releases 1.1 and 1.2 (`eco/eco1.patch`, `eco/eco2.patch`) and the
 `make eco` on a clone of 4727db7 and `make eco2` on a clone of 336fb82.
 
 Release 2.0's own targets, fixed from the analysis of release 1.2's layout (runs/power_analysis.rst), hold for
-release 2.1:
+release 2.2:
 
-| Target | n16 (release 2.0) | Target | m5 (run w6) | Measured by |
+| Target | m5 (release 2.1) | Target | k11 (run w9) | Measured by |
 |---|---|---|---|---|
-| sign-off power on the workload run, SS | 108.0 mW | <= 150.0 mW (floor 209.0) | 109.1 mW | sign-off power check and goals |
-| placed cells, spare cells included | 113,619 | <= 116,000 | 113,229 | sign-off placement check and goals |
-| cell area, spare cells included | 19,221 um2 | < 20,433 um2 | 19,206 um2 | sign-off placement check and goals |
-| setup slack at SS in func | +36.7 ps | >= +20 ps | +34.3 ps | sign-off slack check and goals |
-| leakage at SS | 5.00 mW | reported | 5.22 mW | sign-off power check |
+| sign-off power on the workload run, SS | 109.1 mW | <= 150.0 mW (floor 209.0) | 109.2 mW | sign-off power check and goals |
+| placed cells, spare cells included | 113,229 | <= 116,000 | 115,798 | sign-off placement check and goals |
+| cell area, spare cells included | 19,206 um2 | < 20,433 um2 | 19,582 um2 | sign-off placement check and goals |
+| setup slack at SS in func | +34.3 ps | >= +20 ps | +33.7 ps | sign-off slack check and goals |
+| leakage at SS | 5.22 mW | reported | 5.18 mW | sign-off power check |
 
-The table below gives each target of the specification against the figures of m5 (whole run w6 on commit 76547d9)
-and of release 2.0's layout n16 (run s8, with its clock figures from the present clock check).
+The table below gives each target of the specification against the figures of k11 (whole run w9 on commit e84b064)
+and of release 2.1's layout m5 (run w6, with its clock figures from the present clock check on w6's parasitics).
 Timing, drop, DRC and LVS figures are the sign-off run's; clock, Gray, SLVT and scan figures come from the project's
-own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 2.0 and the known
+own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 2.1 and the known
 limitations.
 
-| Target | Limit | m5 (release 2.1's build) | n16 (release 2.0) | Measured by |
+| Target | Limit | k11 (release 2.2's build) | m5 (release 2.1) | Measured by |
 |---|---|---|---|---|
-| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +34.3 ps (SS), shift 4.54 ns | func +36.7 ps (SS), shift 4.52 ns | sign-off slack check |
-| hold, both modes, SS, TT and FF | slack >= 0 | +4.2 ps (FF), +32.8 ps (SS), shift +23.8 ps (SS) | +7.2 ps (FF), +24.6 ps (SS), shift +24.6 ps (SS) | sign-off slack check |
-| clock skew, every domain, macro clock pins included, SS and FF | <= 60 ps | core_clk 48.3 / 40.4, rxclk 26.2, hclk 10.8, scan_clk 48.3 / 50.7 | core_clk 117.7 / 81.1, rxclk 47.4, hclk 9.9, scan_clk 117.7 / 84.4 (misses) | `make check-clock-tree` |
-| clock insertion, every domain, macro clock pins included, SS | <= 380 ps | core_clk 346.4, rxclk 151.5, hclk 105.5, scan_clk 344.8 | core_clk 415.3, rxclk 165.2, hclk 103.4, scan_clk 412.8 (misses) | `make check-clock-tree` |
-| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 95.9 ps / 45.2 ps | 85.5 ps / 34.3 ps | `make check-gray` |
-| Gray pointer launch to capture | <= 700 ps | 266.9 ps / 121.4 ps | 265.8 ps / 121.6 ps | `make check-gray` |
+| setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +33.7 ps (SS), shift 4.33 ns | func +34.3 ps (SS), shift 4.54 ns | sign-off slack check |
+| hold, both modes, SS, TT and FF | slack >= 0 | +10.6 ps (FF), +31.6 ps (SS), shift +31.6 ps (SS) | +4.2 ps (FF), +32.8 ps (SS), shift +23.8 ps (SS) | sign-off slack check |
+| clock skew, every domain, macro clock pins and lockup latches included, SS and FF, on OpenROAD's extraction | <= 60 ps | core_clk 54.3 / 46.0, rxclk 35.3, hclk 10.6, scan_clk 54.3 / 57.2 (midway 52.5 / 52.1) | core_clk 49.0 / 39.4, rxclk 17.7, hclk 4.4, scan_clk 62.3 / 44.6 (a miss) | `make check-clock-tree` |
+| clock insertion, every domain, macro clock pins and lockup latches included, SS | <= 380 ps | core_clk 361.5, rxclk 182.4, hclk 118.1, scan_clk 359.7 | core_clk 346.4, rxclk 150.8, hclk 107.8, scan_clk 357.8 | `make check-clock-tree` |
+| clock slew at register clock pins, SS, TT and FF | <= 60 ps | 67.0 ps at TT at scan_lockup_3_3 (a miss, in signoff/pending) | 36.5 ps | sign-off clocks check |
+| Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 58.6 ps / 27.2 ps | 95.9 ps / 45.2 ps | `make check-gray` |
+| Gray pointer launch to capture | <= 700 ps | 255.5 ps / 121.8 ps | 266.9 ps / 121.4 ps | `make check-gray` |
 | last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | the same | `make check-latency` on the RTL |
-| SLVT share of cells | <= 35% | 4.0% of 113,229 | 3.6% of 113,619 | `make check-vt-share` |
-| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 1.64%, VSS 1.69% | VDD 1.42%, VSS 1.13% | sign-off ir check |
-| outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), release 1.0's die, 67% routed | 328.86 x 219.24 um, 67% routed | sign-off goals, floorplan check |
+| SLVT share of cells | <= 35% | 3.7% of 115,798 | 4.0% of 113,229 | `make check-vt-share` |
+| static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 1.27%, VSS 1.39% | VDD 1.64%, VSS 1.69% | sign-off ir check |
+| outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), release 1.0's die, 68% routed | 328.86 x 219.24 um, 67% routed | sign-off goals, floorplan check |
 | pins and abstract | as planned, and from release 1.1 those of release 1.0 | 1,916 pins with release 1.0's 2,034 shapes, the same size | the same | `make handoff` (comparison with release 1.0's pin list) |
 | router markers, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | sign-off routing, drc and lvs checks |
 | line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | 100.00% of 704 frames | bench, workload run |
 | lossless drops over the workload | 0 | 0 | 0 | bench, workload run |
-| coverage of lines and branches | >= 90% | 99.8%, 99.4% | 99.7%, 99.2% | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 (run w6) | 26, 18 (run s8) | sign-off mutant check |
-| synthesized cells | planned 97,843, corrected from 80,000 | 91,629 | 90,171 | sign-off size check at NUM_CLASSES = 2 |
-| what is open | | nothing | nothing | design review |
+| coverage of lines and branches | >= 90% | 99.8%, 99.4% | 99.8%, 99.4% | sign-off coverage check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 (run w9) | 26, 18 (run w6) | sign-off mutant check |
+| synthesized cells | planned 97,843, corrected from 80,000 | 90,495 | 91,629 | sign-off size check at NUM_CLASSES = 2 |
+| what is open | | one clock slew item (signoff/pending) | nothing | design review, signoff/pending |
 
 Figures with two values are at SS and FF. RTL freeze is declared at commit b78b0ff (see the specification,
 "Planned size and RTL freeze"). The static drop is measured from the bump map that the integration notes give,
