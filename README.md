@@ -117,6 +117,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also hold
 | `make check-handoff-watch` | the race run with a monitor bound into the class queues: on every queue a dequeue of the tail cell that a commit passes, which takes the next head from the commit's handoff (one of the own checks) |
 | `make check-leakage` | leakage by threshold flavour at SS and TT, and the SLVT share, of the routed layout (one of the own checks) |
 | `make model` | the two protocol models (outside CI) |
+| `make check-parasitics` | extracts the routed DEF's parasitics with OpenROAD, the platform's rules and via resistances, as the sign-off does, into `build/parasitics/`, which every layout session of the own checks and reports reads |
 | `make check-cases` | shows each of the project's own checks failing on its bad input |
 | `make bump-map` | writes the supply feed points of the sign-off configuration (`signoff/bumps.toml`) |
 
