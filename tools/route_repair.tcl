@@ -19,6 +19,7 @@ source $::env(IBUF_FLOW)/shift_mode.tcl
 # wires (flow/clock_trim.tcl), and a fourth takes back the changes that came out worse. The trim comes ahead of the
 # first repair, so that hold is padded against the tree as it stays.
 set ::clock_trim_window $::env(CLOCK_TRIM_WINDOW)
+set ::clock_trim_lockup_slew $::env(CLOCK_TRIM_LOCKUP_SLEW)
 foreach round {1 2 3 4} {
   extract_parasitics -for_timing {*}$extraction
   set ::clock_trim_round $round
