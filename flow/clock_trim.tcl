@@ -25,6 +25,15 @@ proc trim_arrival {name} {
   return $arrival
 }
 
+# the worst slew at a pin over the corners loaded
+proc trim_slew {name} {
+  set slew [get_property [get_pins $name] slew_max]
+  if {![string is double -strict $slew] || $slew < 0.0 || $slew > 1e6} {
+    utl::error FLW 961 "no slew at $name"
+  }
+  return $slew
+}
+
 # register and macro clock pins under a net, through buffers and inverters but not through another gate
 proc trim_registers {net} {
   set registers {}
@@ -155,7 +164,12 @@ foreach change $::clock_trim_changes {
     continue
   }
   set after [trim_outside {*}[dict get $span $name]]
-  if {$after <= $before + 0.5} {
+  set slew_miss 0
+  if {[string match scan_lockup_* $name]} {
+    set slew [trim_slew $name/CLK]
+    set slew_miss [expr {$slew > $::clock_trim_lockup_slew}]
+  }
+  if {$after <= $before + 0.5 && !$slew_miss} {
     puts [format "clock trim: %s kept, %.1f ps outside the window, %.1f before" $name $after $before]
     continue
   }
@@ -195,6 +209,8 @@ foreach change $::clock_trim_changes {
       set iterm [$inst findITerm CLK]
       set old [$block findNet $old_name]
       $iterm disconnect
+      # the net that fed the first buffer: the gate's own clock net, or for a lockup's own buffer the upper net
+      set feeding [[[[$block findInst [lindex $buffer_names 0]] findITerm A] getNet] getName]
       foreach buffer_name $buffer_names {
         set buffer [$block findInst $buffer_name]
         set buffer_net [[$buffer findITerm Y] getNet]
@@ -202,10 +218,16 @@ foreach change $::clock_trim_changes {
         odb::dbNet_destroy $buffer_net
       }
       $iterm connect $old
-      lappend touched $old
+      lappend touched $old [$block findNet $feeding]
     }
   }
-  puts [format "clock trim: %s taken back, %.1f ps outside the window against %.1f before" $name $after $before]
+  if {$slew_miss} {
+    dict lappend ::clock_trim_tried $name slew
+    puts [format "clock trim: %s taken back, %.1f ps of slew at its clock pin against %.1f" $name $slew \
+            $::clock_trim_lockup_slew]
+  } else {
+    puts [format "clock trim: %s taken back, %.1f ps outside the window against %.1f before" $name $after $before]
+  }
   lappend undone $name
   incr count
 }
@@ -332,12 +354,21 @@ foreach group $groups {
 # that keeps it no more than 15 ps before the middle. The router's extraction puts the lane trees' lockups 12 to
 # 16 ps earlier than the sign-off's extraction does (layout k9), so the middle rather than the window's end is the
 # mark, and at the fast corner the legs pass the falling edge relatively earlier, which bounds the move.
+#
+# The far end of a long upper net has little drive left: on layout k11 a lockup fed from one 57 um beyond its
+# driver took 67 ps of slew at the typical corner, over the 60 ps that clock pins may have. Where the upper net's
+# load nearest the lockup already has more than ::clock_trim_lockup_slew less 5 ps at the slow corner, the lockup
+# instead gets a buffer of its own beside it, fed from the upper net, which saves the leaf buffer's delay less its
+# own. Either change is taken back in the next round if the lockup's clock pin then has more slew than
+# ::clock_trim_lockup_slew.
+set own_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
+set own_buffer_delay 15.0
 foreach entry $latches {
   lassign $entry latch opening
   set name [$latch getName]
   set tried [expr {[dict exists $::clock_trim_tried $name] ? [dict get $::clock_trim_tried $name] : {}}]
   if {$::clock_trim_verify_only || $opening <= $target + 10.0 || [lsearch -exact $undone $name] >= 0 || \
-        [llength $tried] >= 2} {
+        [llength [lsearch -all -not -exact $tried slew]] >= 2} {
     continue
   }
   set clock_iterm [$latch findITerm CLK]
@@ -354,29 +385,76 @@ foreach entry $latches {
   }
   set driver [trim_driver $clock_net]
   if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: no branch above" [$latch getName] $opening \
-            $target]
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: no branch above" $name $opening $target]
     continue
   }
+  set upper [[$driver findITerm A] getNet]
   set gain [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_fall] - \
                     [get_property [get_pins [$driver getName]/A] arrival_max_fall]}]
-  if {$opening - $gain < $target - 15.0} {
-    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: %.1f ps earlier is too early" \
-            [$latch getName] $opening $target $gain]
+
+  # the slew that the upper net leaves at its load nearest the lockup
+  lassign [$clock_iterm getAvgXY] found x y
+  set nearest ""
+  foreach load [$upper getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] found load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list "[[$load getInst] getName]/[[$load getMTerm] getName]" $distance]
+    }
+  }
+  if {$nearest eq ""} {
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: no load on the branch above" $name \
+            $opening $target]
+    continue
+  }
+  set upper_slew [trim_slew [lindex $nearest 0]]
+  set kind feed
+  if {$upper_slew > $::clock_trim_lockup_slew - 5.0 || [lsearch -exact $tried slew] >= 0} {
+    set kind own
+    set gain [expr {$gain - $own_buffer_delay}]
+  }
+  if {$kind eq "own" && [lsearch -exact $tried own] >= 0} {
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: %s tried" $name $opening $target $kind]
+    continue
+  }
+  if {$gain < 5.0 || $opening - $gain < $target - 15.0} {
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, left: %.1f ps earlier by %s" $name $opening \
+            $target $gain $kind]
     continue
   }
   if {!$started} {
     global_route -start_incremental
     set started 1
   }
-  set upper [[$driver findITerm A] getNet]
-  lappend ::clock_trim_changes [list feed $name [trim_outside $opening $opening] [$clock_net getName]]
-  dict lappend ::clock_trim_tried $name feed
+  dict lappend ::clock_trim_tried $name $kind
   $clock_iterm disconnect
-  $clock_iterm connect $upper
-  puts [format "clock trim: %s opens at %.1f ps against %.1f, fed from %s, %.1f ps earlier" [$latch getName] \
-          $opening $target [$upper getName] $gain]
-  lappend touched $clock_net $upper
+  if {$kind eq "feed"} {
+    lappend ::clock_trim_changes [list feed $name [trim_outside $opening $opening] [$clock_net getName]]
+    $clock_iterm connect $upper
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, fed from %s (%.1f ps of slew at %s), %.1f ps\
+            earlier" $name $opening $target [$upper getName] $upper_slew [lindex $nearest 0] $gain]
+    lappend touched $clock_net $upper
+  } else {
+    set buffer [odb::dbInst_create $block $own_buffer clkbuf_trim_${::clock_trim_round}_$count\_0]
+    set buffer_net [odb::dbNet_create $block clknet_trim_${::clock_trim_round}_$count\_0]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $buffer_net
+    lassign [$latch getLocation] latch_x latch_y
+    $buffer setLocation $latch_x $latch_y
+    $buffer setPlacementStatus PLACED
+    lappend moved $buffer
+    $clock_iterm connect $buffer_net
+    lappend ::clock_trim_changes [list buffers $name [trim_outside $opening $opening] \
+                                    [list [$clock_net getName] [list [$buffer getName]]]]
+    puts [format "clock trim: %s opens at %.1f ps against %.1f, a buffer of its own on %s (%.1f ps of slew at\
+            %s), about %.1f ps earlier" $name $opening $target [$upper getName] $upper_slew [lindex $nearest 0] \
+            $gain]
+    lappend touched $clock_net $upper $buffer_net
+  }
   incr count
 }
 

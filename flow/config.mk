@@ -106,6 +106,9 @@ export CTS_MACRO_REACH = 40
 # that come out of the span of the core tree's ungated registers on routed wires, widened to this many ps, trimmed
 # back
 export CLOCK_TRIM_WINDOW = 55
+# A lockup latch that the trim moves keeps at most this many ps of slew at its clock pin at the slow corner, on the
+# router's extraction: 55 here is about 57 on the sign-off's and 49 at the typical corner, whose limit is 60 (layout k11)
+export CLOCK_TRIM_LOCKUP_SLEW = 55
 export PRE_GLOBAL_ROUTE_TCL = $(IBUF_FLOW)/global_route.tcl
 export SCAN_CLOCK_LEAD = 15
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
