@@ -40,11 +40,11 @@ of at most 380 ps at the slow corner, and scan_clk is held to the same figures o
 
 Each clock enters at its own pin and reaches its registers through the block's own tree. The chip must balance its
 side of core_clk and hclk against the insertion below, counted from the pin to the register clock pins with the
-late derate of the constraints. The figures are from the clock report of layout k11 (runs/k11_clock_tree.txt) on
+late derate of the constraints. The figures are from the clock report of layout k12 (runs/k12_clock_tree.txt) on
 parasitics that OpenROAD extracts, count the macro clock pins with the registers, and take each lockup latch at its
 falling edge, on which it opens.
 
-.. list-table:: Clock insertion of layout k11 (ps)
+.. list-table:: Clock insertion of layout k12 (ps)
    :header-rows: 1
 
    * - Clock
@@ -58,13 +58,13 @@ falling edge, on which it opens.
      - 307.3
      - 361.5
      - 198.7
-     - 244.8
+     - 244.7
    * - rxclk[n]
      - west edge, with lane n's data
      - 104.2 (lane 4)
-     - 182.4 (lane 15)
+     - 175.0 (lane 15)
      - 61.5 (lane 4)
-     - 127.1 (lane 15)
+     - 115.9 (lane 15)
    * - hclk
      - south edge, east of core_clk
      - 107.6
@@ -421,8 +421,8 @@ Its layout is release 1.1's routed database with the second patch's cells added,
 Release 2.2
 ===========
 
-Release 2.2 is a new build of release 2.1's design with the marker lock's search mended. It is layout k11, which is
-not signed off (section Sign-off status). The chip would see the following.
+Release 2.2 is a new build of release 2.1's design with the marker lock's search mended. It is layout k12, signed
+off by the whole run w10 (section Sign-off status). The chip sees the following.
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +433,11 @@ not signed off (section Sign-off status). The chip would see the following.
      - unchanged: ``make handoff`` finds the same size (328.86 by 219.24 um) and all 1,916 pins with their 2,034
        shapes equal to release 1.0's pin list
    * - Liberty models, netlist, SPEF, DEF, GDS, database
-     - new, from layout k11, in build/handoff with the same names
+     - new, from layout k12, in build/handoff with the same names
    * - clock insertion and skew
-     - core_clk between 307.3 and 361.5 ps at SS (198.7 and 244.8 at FF), 54.3 ps of skew, macros included;
+     - core_clk between 307.3 and 361.5 ps at SS (198.7 and 244.7 at FF), 54.2 ps of skew, macros included;
        scan_clk between 305.4 and 359.7 ps at SS with the lockup latches at their falling edge. The lane clocks
-       reach theirs within 182.4 ps and hclk within 118.1 ps at SS, about 30 ps later than in release 2.1, since
+       reach theirs within 175.0 ps and hclk within 118.1 ps at SS, about 25 ps later than in release 2.1, since
        each clock mux now stands beside its pin. The chip must balance core_clk and hclk against the figures of
        section Clocks
    * - scan
@@ -626,10 +626,11 @@ total                    79    79     79     79   79      158  158    158   79  
 Sign-off status
 ===============
 
-Release 2.2's build is layout k11, which is not signed off: the whole sign-off run w9 on a clean clone of commit
-e84b064 passed every check but one item of the clocks check, a lockup latch's clock pin with 67.0 ps of slew at TT
-against 60 ps (signoff/pending), and the project's own checks passed. It is not released. It has 90,495 synthesized cells, 31,125 scan flops and 115,798 placed cells, 10,495 of them
-hold buffers and 1,185 spare cells.
+Release 2.2's build is layout k12. The whole sign-off run w10 on a clean clone of commit 218a467 passed in both
+modes at SS, TT and FF with nothing open, the release's targets included, and so did the project's own checks; the
+release run has not been run. It has 90,495 synthesized cells, 31,125 scan flops and 115,799 placed cells, 10,495
+of them hold buffers and 1,185 spare cells. The earlier layout k11 failed its whole run w9 on one lockup latch's
+clock pin slew.
 Its views are built by ``make handoff`` into build/handoff.
 
 Release 2.1 is layout m5. The whole sign-off run w6 on a clean clone of commit 76547d9 passed in both modes at SS,

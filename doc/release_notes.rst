@@ -6,14 +6,14 @@ Release 2.2
 ===========
 
 Release 2.2 mends the marker lock's search, holds every clock pin to the domain limits at the edge on which it
-opens and on parasitics extracted as the sign-off extracts them, and lays the design out again. Its layout is k11
-(runs/build22.rst), built by ``make gds``. It is not signed off and not released: the whole sign-off run w9
-(``signoff run signoff/dalkeith_ibuf.toml --record`` on a clean clone of commit e84b064 beside the locked limits,
-after ``make gds``, which rebuilt k11's DEF and netlist from an empty build folder) ended in
-``SIGNOFF FAIL dalkeith_ibuf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record``,
-on the slew at one lockup latch's clock pin (section Known limitations), which stands in signoff/pending. Every
-other check passed, and so did the project's own checks on the same clone (runs/signoff_w9.rst). w9 wrote k11's
-figures to runs/signoff.csv.
+opens and on parasitics extracted as the sign-off extracts them, and lays the design out again. Its layout is k12
+(runs/build22.rst), built by ``make gds``. The whole sign-off run w10 (``signoff run signoff/dalkeith_ibuf.toml
+--record`` on a clean clone of commit 218a467 beside the locked limits, after ``make gds``, which rebuilt k12's DEF
+and netlist from an empty build folder) ended in
+``SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with
+nothing pending, and the project's own checks passed on the same clone (runs/signoff_w10.rst). w10 wrote k12's
+figures to runs/signoff.csv. The release run, which compares them with the release bars applied, has not been run.
+The earlier layout k11 failed its whole run w9 on one lockup latch's clock pin slew (runs/signoff_w9.rst).
 
 What differs from release 2.1
 -----------------------------
@@ -31,16 +31,19 @@ What differs from release 2.1
   midway between early and late. On release 2.1's layout m5 it finds 62.3 ps of scan_clk skew in shift mode at SS,
   a miss: the lockup latches open on the falling edge, which the scan clock legs pass about 25 ps after the rising
   one there. The sign-off's clock_skew_ns of 61.5 ps on m5, which no item judges, came from the same domain, mode
-  and corner. On k11 the sign-off gives 52.1 ps.
+  and corner. On k12 the sign-off gives 52.0 ps.
 * The lane clock muxes and the bus clock mux stand beside their clock pins: on the first layout of this RTL two
   lane muxes that placement left up to 52 um in gave their inputs 335 ps of slew at SS, over the 320 ps limit.
 * The clock trim after routing keeps gated groups inside the span of the core tree's ungated registers, feeds the
   lane lockups that open late from the branch above, measures each change in the next round and takes back those
-  that came out worse, and runs ahead of the first timing repair. The constraints are read again before each
-  repair, so that the port budgets follow the tree as it stands. core_clk has 54.3 ps of skew and 361.5 ps of
-  insertion at SS, macros included, 46.0 ps at FF, and scan_clk 54.3 and 57.2 ps at SS and FF.
-* Sign-off power on the workload run is 109.2 mW (release 2.1: 109.1), with 115,798 placed cells (113,229) and
-  19,582 um2 of cell area (19,206). Setup slack in func at SS is +33.7 ps (+34.3), hold at FF +10.6 ps
+  that came out worse, and runs ahead of the first timing repair. A lockup that it moves keeps at most 55 ps of
+  slew at its clock pin at SS: where the branch above is already slow near the lockup, the lockup gets a buffer of
+  its own instead, and a move that leaves more slew is taken back. The constraints are read again before each
+  repair, so that the port budgets follow the tree as it stands. core_clk has 54.2 ps of skew and 361.5 ps of
+  insertion at SS, macros included, 46.0 ps at FF, and scan_clk 54.2 and 57.2 ps at SS and FF. The worst clock pin
+  slew at TT is 37.7 ps (release 2.1: 36.5).
+* Sign-off power on the workload run is 109.2 mW (release 2.1: 109.1), with 115,799 placed cells (113,229) and
+  19,580 um2 of cell area (19,206). Setup slack in func at SS is +33.7 ps (+34.3), hold at FF +9.4 ps
   (+4.2). The layout has 10,495 hold buffers (7,601): the new synthesis placed the design so that the tree, and
   with it hold, came out wider.
 * The outline, the pins and the abstract's pin shapes are release 1.0's. The Liberty models, netlist, SPEF, DEF and
@@ -53,15 +56,15 @@ Known limitations of release 2.2
 Those of release 2.1 below hold, except the last, whose trim window is now the span of the ungated registers. In
 addition:
 
-* scan_lockup_3_3's clock pin has 67.0 ps of slew at TT in both modes, against 60 ps: the clock trim fed it from
-  an upper branch of lane 15's tree and measures arrival, not slew, after a move. This fails the sign-off's clocks
-  check, and the build is not signed off.
-* The clock skew limit is met with little to spare: scan_clk keeps 2.8 ps at FF in shift mode, and core_clk 5.7 ps
+* scan_lockup_3_3 hangs on a buffer of its own at the far end of a 127 um upper branch of lane 15's tree, whose
+  70.8 ps of slew there makes that buffer as slow as the leaf buffer it replaced: the lockup opens about where it
+  did on its leaf (1.9 ps later), inside the window. The branch itself was not split.
+* The clock skew limit is met with little to spare: scan_clk keeps 2.8 ps at FF in shift mode, and core_clk 5.8 ps
   at SS. One packer word group (port 2, cell 1, word 2) spans 43 ps within its own subtree, which no trim of its
   gate can narrow, and sets the latest arrival.
 * The trim measures on the router's extraction, which puts the lane lockups 12 to 16 ps earlier than OpenROAD's;
   the check on the final layout measures on OpenROAD's.
-* The placed cells lie 202 under the goal of 116,000.
+* The placed cells lie 201 under the goal of 116,000.
 * The routed repair's own extraction gave the same layout with and without the via resistances (k8 against k7).
 
 Release 2.1

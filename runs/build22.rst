@@ -3,7 +3,7 @@ Release 2.2's build: lockup latches and the trim
 =================================================
 
 Release 2.2 is a new build of release 2.1's flow on the RTL with the marker lock's search mended. Its runs are k1 to
-k11, each from the stage that changed, at eight threads. Clock figures are those of ``make check-clock-tree``, at
+k12, each from the stage that changed, at eight threads. Clock figures are those of ``make check-clock-tree``, at
 SS in the functional mode unless a column says otherwise, which from this build takes each latch at its opening edge
 and, from k10, reads parasitics that OpenROAD extracts from the routed DEF with via resistance, as the sign-off does.
 
@@ -149,6 +149,12 @@ tree repair and the trims. k7 reads both modes' constraints again ahead of the l
      - 46.0
      - 54.3 / 57.2
      - +22.1
+   * - k12
+     - a moved lockup's clock pin slew bounded
+     - 307.3 to 361.5 (54.2), 308.2 to 326.5
+     - 46.0
+     - 54.2 / 57.2
+     - +33.2
 
 Setup is the flow's final report's. From k9 on the check also judges skew midway between early and late: 52.5 ps
 for scan_clk at SS on k11. The sign-off's timing groups on k6 (``--only slack,electrical``) passed, with
@@ -165,7 +171,7 @@ goal of 116,000. It has 11,595 hold buffers where m5 has 7,601 (runs/m5_hold_buf
 between leaves took 3,371 against 1,666, the bank macro inputs 3,487 against 1,967 and register paths 876 against
 194. The first repair padded hold against the tree as it stood before the trim, and no later step takes padding out.
 k9 trims the tree before the first repair and reads the constraints again ahead of each repair, and has 10,480 hold
-buffers (runs/k9_hold_buffers.txt). A run without the via resistances in the routed repair, k8, gave k7's DEF bit
+buffers (its table was not kept; k12's is runs/k12_hold_buffers.txt). A run without the via resistances in the routed repair, k8, gave k7's DEF bit
 for bit, so they change nothing there; they do change the final parasitics, which the clock check reads.
 
 Extraction
@@ -201,5 +207,26 @@ Whole run w9
 The whole run w9 on k11 (runs/signoff_w9.rst) passed every check but one item of the clocks check: scan_lockup_3_3,
 which the trim fed from clknet_2_0__f__034607_ in lane 15's tree, has 67.0 ps of slew at its clock pin at TT against
 60 ps. The trim checks the arrival that a move gives, not the slew, and the routed repair after it does not touch
-clock nets. The item stands in signoff/pending and k11 is not signed off. Not run: a layout with a slew bound on the
-lockup moves, and its whole run.
+clock nets. The item stood in signoff/pending, and k11 is not signed off.
+
+Lockup slew, k12
+================
+
+clknet_2_0__f__034607_ runs from x = 4 um to x = 131 um with 14 loads, and its BUFx12f driver stands at x = 74 um.
+scan_lockup_3_3 sits at its far end (131.4, 6.5 um), where lane 15's leaf buffers already see 70.8 ps of slew at
+SS on the router's extraction; the latch took 75.2 ps there, 77.4 ps on the sign-off's SS extraction and 67.1 ps
+on its TT one. The other nine lockups that k11 fed from above had 25 to 38 ps at TT.
+
+k12 bounds the slew of a moved lockup (flow/clock_trim.tcl, CLOCK_TRIM_LOCKUP_SLEW = 55 ps at the slow corner on
+the router's extraction, about 49 ps at TT on the sign-off's). Before a lockup is fed from above, the slew at the
+upper net's load nearest it is read; over 50 ps, the lockup instead gets a BUFx6f of its own beside it on the upper
+net. Each move is taken back in the next round if the lockup's clock pin has more slew than the bound. k12 fed the
+same nine lockups as k11 (scan_lockup_1_1 twice) and gave scan_lockup_3_3 its own buffer; that buffer, driven by
+70.8 ps of input slew, is as slow as the leaf buffer it replaces, so the lockup opens 1.9 ps later than before
+(352.4 ps against the window's end of 357.2 ps on the router's extraction) and keeps 8.4 ps of slew at TT. Every
+lockup has at most 37.7 ps at TT on OpenROAD's extraction, and the clock check passes (the table above). k12 has
+the same 10,495 hold buffers as k11 (runs/k12_hold_buffers.txt) and one cell more.
+
+The whole run w10 on k12 (runs/signoff_w10.rst, a clean clone of commit 218a467) gave ``SIGNOFF PASS`` with
+nothing pending, and the project's own checks passed on the same clone. Not tried: a stronger own buffer or a
+split of the long upper net, which could move scan_lockup_3_3 earlier; the lockup lies inside the window as it is.

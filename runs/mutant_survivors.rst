@@ -445,5 +445,5 @@ Release 2.2
 Release 2.2 mends the marker lock's search, and the bench's lanes run gains a phase for it. The mended line moved
 the draw by one place: release 2.1's draw 29 (``ibuf_lane_read.sv:253``, a lock state bit in the condition that the
 mend rewrote, proved equivalent) is no longer drawn, so release 2.1's draws 30 and 31 are now 29 and 30. The whole
-runs w7, w8 and w9 caught 26 of 30 and 18 of 20 with the same survivors as release 2.1: 0, 3, 20 and 29 (release 2.1's
+runs w7, w8, w9 and w10 caught 26 of 30 and 18 of 20 with the same survivors as release 2.1: 0, 3, 20 and 29 (release 2.1's
 30, slot 7 of bank 3's link write buffer), and control 102 and 109. The new phase reaches none of them.

@@ -10,8 +10,8 @@ and r20, whose slack is the router's own. Runs e1 to e5 are the ECO of release 1
 give the estimate after the ECO's repair, e4 and e5 the sign-off command's slack. Runs e6 to e9 are the ECO of
 release 1.2 on e5's database; e6 to e8 give the estimate after the ECO's repair, e9 the sign-off command's slack.
 Runs n1 to n16 are release 2.0's new build of release 1.2's RTL with its clock gates, m1 to m5 release 2.1's
-build of the mended RTL and k1 to k11 release 2.2's, with the slack of the flow's final report and, where given, the
-sign-off command's hold. Of k1 to k11 only the overflow, markers and area of the kept stages are given, and from
+build of the mended RTL and k1 to k12 release 2.2's, with the slack of the flow's final report and, where given, the
+sign-off command's hold. Of k1 to k12 only the overflow, markers and area of the kept stages are given, and from
 k10 the clock figures are on OpenROAD's extraction. Overflow is the global router's last count of tracks over
 capacity, and DRC the router's own markers at the end of detailed routing. Area is the standard-cell and macro
 area over the core. The records named in the last column tell what each run decided.
@@ -595,7 +595,16 @@ area over the core. The records named in the last column tell what each run deci
      - 2,500
      - 0
      - 47,434 (68%)
-     - *Release 2.2's build*, the bus clock's lockup left in place; whole run w9 failed on one lockup's clock slew
+     - the bus clock's lockup left in place; whole run w9 failed on one lockup's clock slew
+   * - k12
+     - GDS
+     - +33.2
+     - 0
+     - 
+     - 2,500
+     - 0
+     - 47,433 (68%)
+     - *Release 2.2's build*, a moved lockup's clock pin slew bounded (runs/build22.rst); whole run w10 passed
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain,
@@ -868,6 +877,12 @@ and from k1 it takes each latch at its opening edge on parasitics with via resis
      - 54.3
      - 359.7
      - 35.3 at most
+   * - k12
+     - 54.2
+     - 361.5
+     - 54.2
+     - 359.7
+     - 33.4 at most
 
 Run r10 was not run through sign-off by the flow itself; the whole sign-off run s1 read it afterwards. Its own checks: the route check passes (no marker, no unrouted net, no
 open supply pin, setup +52.8 ps at the slow corner, hold +8.7 ps at the fast one), the floorplan check passes, the

@@ -4,19 +4,19 @@ dalkeith_ibuf,bench_frames_uncongested,704
 dalkeith_ibuf,bench_latency_worst_ns,32.561
 dalkeith_ibuf,bench_line_rate_pct,100
 dalkeith_ibuf,bench_lossless_drops,0
-dalkeith_ibuf,cell_area_um2,19581.6
+dalkeith_ibuf,cell_area_um2,19580.5
 dalkeith_ibuf,core_area_um2,69750.1
 dalkeith_ibuf,die_area_um2,72099.3
 dalkeith_ibuf,excepted_endpoints,1014
 dalkeith_ibuf,exceptions,36
-dalkeith_ibuf,hold_slack_ns,0.010608
+dalkeith_ibuf,hold_slack_ns,0.009403
 dalkeith_ibuf,max_delays_ns,5.3276
 dalkeith_ibuf,period_ns,0.7092
-dalkeith_ibuf,power_mw,109.245
-dalkeith_ibuf,setup_slack_ns,0.033745
+dalkeith_ibuf,power_mw,109.246
+dalkeith_ibuf,setup_slack_ns,0.033742
 dalkeith_ibuf,synth_cells,90495
 dalkeith_ibuf,timed_endpoints,133469
-dalkeith_ibuf,wire_length_um,1.31442e+06
+dalkeith_ibuf,wire_length_um,1.31432e+06
 dalkeith_ibuf_eco1,bench_cycles,17061
 dalkeith_ibuf_eco1,bench_frames_uncongested,704
 dalkeith_ibuf_eco1,bench_latency_worst_ns,32.379

@@ -8,9 +8,9 @@ cells. Admission keeps per-port and per-class occupancy against XOFF/XON, guaran
 is implemented flat as `dalkeith_ibuf` on ASAP7 at 1.41 GHz, with 28 SRAM macros, sixteen lane clocks, hclk and
 scan_clk, in the modes `func` and `shift`.
 
-| Routed layout k11 (release 2.2's build) | Placement of k11 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
+| Routed layout k12 (release 2.2's build) | Placement of k12 by unit, with the 79 spare cell clusters | The cells of the second ECO on e5's placement, layout e9 (release 1.2) |
 |---|---|---|
-| ![routed layout k11](doc/images/layout22.png) | ![placement of k11 with spare cells](doc/images/placement22.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
+| ![routed layout k12](doc/images/layout22.png) | ![placement of k12 with spare cells](doc/images/placement22.png) | ![cells of the second ECO](doc/images/eco2_cells.png) |
 
 The sources in `rtl/` hold release 2.1's design with the marker lock's search mended: a searching lane locks only
 on a marker exactly MARKER_SPACING blocks after its candidate, also when MARKER_SPACING is lowered during the search.
@@ -18,15 +18,16 @@ The bench's lanes run gains a phase for it, which fails on release 2.1's RTL. Th
 at the edge that opens it, reads parasitics that OpenROAD extracts from the routed DEF with via resistance, as the
 sign-off does, and judges skew on late arrivals and midway between early and late. On release 2.1's layout it
 finds the lockup latches 62.3 ps after the earliest register in shift mode at SS.
-`make gds` builds release 2.2's layout k11 (runs/build22.rst), at release 1.0's outline, pins and abstract, with the
-clock muxes beside their pins and a clock trim that measures its changes on the routed tree. **k11 is not signed
-off.** The whole sign-off run w9 on a clean clone of commit e84b064 beside the locked limits rebuilt k11 from an
-empty build folder (the same DEF and netlist) and ended in
-`SIGNOFF FAIL dalkeith_ibuf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`:
-one lockup latch's clock pin has 67.0 ps of slew at TT against the limit of 60 ps (scan_lockup_3_3, where the clock
-trim fed it from an upper branch of its lane's tree). That item stands in `signoff/pending`, and everything else
-passed, the project's own checks on the same clone included (runs/signoff_w9.rst). w9 wrote the figures of k11 to
-`runs/signoff.csv`. Release 2.1 (m5) stays the released build. Each release is built from its own release commit:
+`make gds` builds release 2.2's layout k12 (runs/build22.rst), at release 1.0's outline, pins and abstract, with the
+clock muxes beside their pins and a clock trim that measures its changes on the routed tree and bounds the slew of
+the lockup latches that it moves. The whole sign-off run w10 on a clean clone of commit 218a467 beside the locked
+limits rebuilt k12 from an empty build folder (the same DEF and netlist) and ended in
+`SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
+nothing pending, and the project's own checks passed on the same clone (runs/signoff_w10.rst). w10 wrote the
+figures of k12 to `runs/signoff.csv`; the release run, which compares them on a clean clone of a release commit,
+has not been run for release 2.2, so release 2.1 (m5) stays the released build. The earlier layout k11 failed its
+whole run w9 on one lockup latch's clock pin slew (67.0 ps at TT against 60 ps, runs/signoff_w9.rst). Each release
+is built from its own release commit:
 
 | Release | Layout | Release commit | Command on a clone of that commit | Release run |
 |---|---|---|---|---|
@@ -35,13 +36,13 @@ passed, the project's own checks on the same clone included (runs/signoff_w9.rst
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
 | 2.0 | n16, a new build of release 1.2's RTL with clock gates and spare cells | 938fc94 | `make gds` | s8, runs/signoff_s8.rst (s7 on 19e68c8 failed on the mutant bar with release 1.2's bench, runs/signoff_s7.rst; whole run w4, runs/signoff_w4.rst) |
 | 2.1 | m5, four RTL faults mended, macro clock pins within their domains | 3a3e9ce | `make gds` | s9, runs/signoff_s9.rst (whole run w6 on 76547d9, runs/signoff_w6.rst; w5 on m4 failed on one hold endpoint, runs/signoff_w5.rst) |
-| 2.2 | k11, the marker lock's search mended, lockup latches within their domain | not released: whole run w9 on e84b064 failed on one clock slew item | `make gds` | not run (whole run w9, runs/signoff_w9.rst; w8 on k9 passed, but k9 misses the present clock check, runs/signoff_w8.rst; w7 on k7 was stopped, runs/signoff_w7.rst) |
+| 2.2 | k12, the marker lock's search mended, lockup latches within their domain | not yet released (whole run w10 on 218a467) | `make gds` | not run (whole run w10, runs/signoff_w10.rst; w9 on k11 failed on one clock slew item, runs/signoff_w9.rst; w8 on k9 passed, but k9 misses the present clock check, runs/signoff_w8.rst; w7 on k7 was stopped, runs/signoff_w7.rst) |
 
 The release runs gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
 limits, and the project's own checks passed on the same layout. Release 2.1's clock tree check took the lockup latches
 at their rising edge and read the router's parasitics; with the present check its layout m5 misses the skew limit
-in shift mode (the table below). The routed picture and the placement picture are of k11 (commit
-e84b064), the ECO picture of e9 (commit 13c066f).
+in shift mode (the table below). The routed picture and the placement picture are of k12 (commit
+e24ff5e), the ECO picture of e9 (commit 13c066f).
 
 The patches of releases 1.1 and 1.2 (`eco/eco1.patch`, `eco/eco2.patch`) and the ECO stage that applied them
 (`mk/eco.mk`, `flow/eco.tcl`, `flow/eco_cones.py`, `flow/eco_chains.tcl`, `eco/design_json.py`,
@@ -51,31 +52,31 @@ The patches of releases 1.1 and 1.2 (`eco/eco1.patch`, `eco/eco2.patch`) and the
 Release 2.0's own targets, fixed from the analysis of release 1.2's layout (runs/power_analysis.rst), hold for
 release 2.2:
 
-| Target | m5 (release 2.1) | Target | k11 (run w9) | Measured by |
+| Target | m5 (release 2.1) | Target | k12 (run w10) | Measured by |
 |---|---|---|---|---|
 | sign-off power on the workload run, SS | 109.1 mW | <= 150.0 mW (floor 209.0) | 109.2 mW | sign-off power check and goals |
-| placed cells, spare cells included | 113,229 | <= 116,000 | 115,798 | sign-off placement check and goals |
-| cell area, spare cells included | 19,206 um2 | < 20,433 um2 | 19,582 um2 | sign-off placement check and goals |
+| placed cells, spare cells included | 113,229 | <= 116,000 | 115,799 | sign-off placement check and goals |
+| cell area, spare cells included | 19,206 um2 | < 20,433 um2 | 19,580 um2 | sign-off placement check and goals |
 | setup slack at SS in func | +34.3 ps | >= +20 ps | +33.7 ps | sign-off slack check and goals |
 | leakage at SS | 5.22 mW | reported | 5.18 mW | sign-off power check |
 
-The table below gives each target of the specification against the figures of k11 (whole run w9 on commit e84b064)
+The table below gives each target of the specification against the figures of k12 (whole run w10 on commit 218a467)
 and of release 2.1's layout m5 (run w6, with its clock figures from the present clock check on w6's parasitics).
 Timing, drop, DRC and LVS figures are the sign-off run's; clock, Gray, SLVT and scan figures come from the project's
 own checks on the same layout. *dalkeith-ibuf release notes* list what differs from release 2.1 and the known
 limitations.
 
-| Target | Limit | k11 (release 2.2's build) | m5 (release 2.1) | Measured by |
+| Target | Limit | k12 (release 2.2's build) | m5 (release 2.1) | Measured by |
 |---|---|---|---|---|
 | setup, both modes, SS, TT and FF, 5% OCV | slack >= 0 at 709.2 ps | func +33.7 ps (SS), shift 4.33 ns | func +34.3 ps (SS), shift 4.54 ns | sign-off slack check |
-| hold, both modes, SS, TT and FF | slack >= 0 | +10.6 ps (FF), +31.6 ps (SS), shift +31.6 ps (SS) | +4.2 ps (FF), +32.8 ps (SS), shift +23.8 ps (SS) | sign-off slack check |
-| clock skew, every domain, macro clock pins and lockup latches included, SS and FF, on OpenROAD's extraction | <= 60 ps | core_clk 54.3 / 46.0, rxclk 35.3, hclk 10.6, scan_clk 54.3 / 57.2 (midway 52.5 / 52.1) | core_clk 49.0 / 39.4, rxclk 17.7, hclk 4.4, scan_clk 62.3 / 44.6 (a miss) | `make check-clock-tree` |
-| clock insertion, every domain, macro clock pins and lockup latches included, SS | <= 380 ps | core_clk 361.5, rxclk 182.4, hclk 118.1, scan_clk 359.7 | core_clk 346.4, rxclk 150.8, hclk 107.8, scan_clk 357.8 | `make check-clock-tree` |
-| clock slew at register clock pins, SS, TT and FF | <= 60 ps | 67.0 ps at TT at scan_lockup_3_3 (a miss, in signoff/pending) | 36.5 ps | sign-off clocks check |
+| hold, both modes, SS, TT and FF | slack >= 0 | +9.4 ps (FF), +31.6 ps (SS), shift +31.6 ps (SS) | +4.2 ps (FF), +32.8 ps (SS), shift +23.8 ps (SS) | sign-off slack check |
+| clock skew, every domain, macro clock pins and lockup latches included, SS and FF, on OpenROAD's extraction | <= 60 ps | core_clk 54.2 / 46.0, rxclk 33.4, hclk 10.6, scan_clk 54.2 / 57.2 (midway 52.4 / 52.1) | core_clk 49.0 / 39.4, rxclk 17.7, hclk 4.4, scan_clk 62.3 / 44.6 (a miss) | `make check-clock-tree` |
+| clock insertion, every domain, macro clock pins and lockup latches included, SS | <= 380 ps | core_clk 361.5, rxclk 175.0, hclk 118.1, scan_clk 359.7 | core_clk 346.4, rxclk 150.8, hclk 107.8, scan_clk 357.8 | `make check-clock-tree` |
+| clock slew at register clock pins, SS, TT and FF | <= 60 ps | 37.7 ps at TT (scan_lockup_0_3) | 36.5 ps | sign-off clocks check |
 | Gray pointer spread, 32 buses, SS and FF | <= 350 ps | 58.6 ps / 27.2 ps | 95.9 ps / 45.2 ps | `make check-gray` |
 | Gray pointer launch to capture | <= 700 ps | 255.5 ps / 121.8 ps | 266.9 ps / 121.4 ps | `make check-gray` |
 | last cell write to first egress beat | <= 12 cycles | 10 cycles in all 16 cases | the same | `make check-latency` on the RTL |
-| SLVT share of cells | <= 35% | 3.7% of 115,798 | 4.0% of 113,229 | `make check-vt-share` |
+| SLVT share of cells | <= 35% | 3.7% of 115,799 | 4.0% of 113,229 | `make check-vt-share` |
 | static IR drop per rail, bumps 50 um apart per rail | <= 3% | VDD 1.27%, VSS 1.39% | VDD 1.64%, VSS 1.69% | sign-off ir check |
 | outline | die <= 72,100 um2, 1.5:1, 62% at the floorplan | 328.86 x 219.24 um (72,099 um2), release 1.0's die, 68% routed | 328.86 x 219.24 um, 67% routed | sign-off goals, floorplan check |
 | pins and abstract | as planned, and from release 1.1 those of release 1.0 | 1,916 pins with release 1.0's 2,034 shapes, the same size | the same | `make handoff` (comparison with release 1.0's pin list) |
@@ -83,9 +84,9 @@ limitations.
 | line rate, four ports of 65-byte frames | 100% | 100.00% of 704 frames | 100.00% of 704 frames | bench, workload run |
 | lossless drops over the workload | 0 | 0 | 0 | bench, workload run |
 | coverage of lines and branches | >= 90% | 99.8%, 99.4% | 99.8%, 99.4% | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 (run w9) | 26, 18 (run w6) | sign-off mutant check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 18 (run w10) | 26, 18 (run w6) | sign-off mutant check |
 | synthesized cells | planned 97,843, corrected from 80,000 | 90,495 | 91,629 | sign-off size check at NUM_CLASSES = 2 |
-| what is open | | one clock slew item (signoff/pending) | nothing | design review, signoff/pending |
+| what is open | | nothing | nothing | design review, signoff/pending |
 
 Figures with two values are at SS and FF. RTL freeze is declared at commit b78b0ff (see the specification,
 "Planned size and RTL freeze"). The static drop is measured from the bump map that the integration notes give,
