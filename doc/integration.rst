@@ -422,7 +422,8 @@ Release 2.2
 ===========
 
 Release 2.2 is a new build of release 2.1's design with the marker lock's search mended. It is layout k12, signed
-off by the whole run w10 (section Sign-off status). The chip sees the following.
+off by the whole run w10 and released by the release run s10 (section Sign-off status). The chip sees the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +629,8 @@ Sign-off status
 
 Release 2.2's build is layout k12. The whole sign-off run w10 on a clean clone of commit 218a467 passed in both
 modes at SS, TT and FF with nothing open, the release's targets included, and so did the project's own checks; the
-release run has not been run. It has 90,495 synthesized cells, 31,125 scan flops and 115,799 placed cells, 10,495
+release run s10 on the release commit ceccb6c passed with the release bars and the figures within that run's
+record. It has 90,495 synthesized cells, 31,125 scan flops and 115,799 placed cells, 10,495
 of them hold buffers and 1,185 spare cells. The earlier layout k11 failed its whole run w9 on one lockup latch's
 clock pin slew.
 Its views are built by ``make handoff`` into build/handoff.

@@ -12,7 +12,9 @@ opens and on parasitics extracted as the sign-off extracts them, and lays the de
 and netlist from an empty build folder) ended in
 ``SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with
 nothing pending, and the project's own checks passed on the same clone (runs/signoff_w10.rst). w10 wrote k12's
-figures to runs/signoff.csv. The release run, which compares them with the release bars applied, has not been run.
+figures to runs/signoff.csv. The release run s10 (``signoff run signoff/dalkeith_ibuf.toml --release`` on a clean
+clone of the release commit ceccb6c beside the locked limits, after ``make gds``, which rebuilt k12's DEF and
+netlist) ended in ``SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (runs/signoff_s10.rst).
 The earlier layout k11 failed its whole run w9 on one lockup latch's clock pin slew (runs/signoff_w9.rst).
 
 What differs from release 2.1

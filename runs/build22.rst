@@ -171,8 +171,9 @@ goal of 116,000. It has 11,595 hold buffers where m5 has 7,601 (runs/m5_hold_buf
 between leaves took 3,371 against 1,666, the bank macro inputs 3,487 against 1,967 and register paths 876 against
 194. The first repair padded hold against the tree as it stood before the trim, and no later step takes padding out.
 k9 trims the tree before the first repair and reads the constraints again ahead of each repair, and has 10,480 hold
-buffers (its table was not kept; k12's is runs/k12_hold_buffers.txt). A run without the via resistances in the routed repair, k8, gave k7's DEF bit
-for bit, so they change nothing there; they do change the final parasitics, which the clock check reads.
+buffers (its table was not kept; k12's is runs/k12_hold_buffers.txt). A run without the via resistances in the
+routed repair, k8, gave k7's DEF bit for bit, so they change nothing there; they do change the final parasitics,
+which the clock check reads.
 
 Extraction
 ==========
@@ -228,5 +229,6 @@ lockup has at most 37.7 ps at TT on OpenROAD's extraction, and the clock check p
 the same 10,495 hold buffers as k11 (runs/k12_hold_buffers.txt) and one cell more.
 
 The whole run w10 on k12 (runs/signoff_w10.rst, a clean clone of commit 218a467) gave ``SIGNOFF PASS`` with
-nothing pending, and the project's own checks passed on the same clone. Not tried: a stronger own buffer or a
+nothing pending, and the project's own checks passed on the same clone. The release run s10 on a clean clone of the
+release commit ceccb6c passed with the release bars (runs/signoff_s10.rst). Not tried: a stronger own buffer or a
 split of the long upper net, which could move scan_lockup_3_3 earlier; the lockup lies inside the window as it is.

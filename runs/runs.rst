@@ -604,7 +604,7 @@ area over the core. The records named in the last column tell what each run deci
      - 2,500
      - 0
      - 47,433 (68%)
-     - *Release 2.2's build*, a moved lockup's clock pin slew bounded (runs/build22.rst); whole run w10 passed
+     - *Release 2.2's build*, a moved lockup's clock pin slew bounded (runs/build22.rst); whole run w10 and release run s10 passed
 
 Clock figures of the routed runs, from the clock check on the extracted layout at the slow corner (skew and
 latest register arrival, in ps; limits 60 and 380). From m1 the check counts the macro clock pins in their domain,

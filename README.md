@@ -24,8 +24,9 @@ the lockup latches that it moves. The whole sign-off run w10 on a clean clone of
 limits rebuilt k12 from an empty build folder (the same DEF and netlist) and ended in
 `SIGNOFF PASS dalkeith_ibuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
 nothing pending, and the project's own checks passed on the same clone (runs/signoff_w10.rst). w10 wrote the
-figures of k12 to `runs/signoff.csv`; the release run, which compares them on a clean clone of a release commit,
-has not been run for release 2.2, so release 2.1 (m5) stays the released build. The earlier layout k11 failed its
+figures of k12 to `runs/signoff.csv`. Release 2.2 is released: the release run s10 on a clean clone of the release
+commit ceccb6c beside the locked limits rebuilt k12 (the same DEF and netlist) and ended in
+`SIGNOFF PASS dalkeith_ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the figures within the record (runs/signoff_s10.rst). The earlier layout k11 failed its
 whole run w9 on one lockup latch's clock pin slew (67.0 ps at TT against 60 ps, runs/signoff_w9.rst). Each release
 is built from its own release commit:
 
@@ -36,7 +37,7 @@ is built from its own release commit:
 | 1.2 | e9, the packers' refusal handling (DR-21 to DR-23), an ECO on e5 | 336fb82 | `make eco2` | s5, runs/signoff_s5.rst |
 | 2.0 | n16, a new build of release 1.2's RTL with clock gates and spare cells | 938fc94 | `make gds` | s8, runs/signoff_s8.rst (s7 on 19e68c8 failed on the mutant bar with release 1.2's bench, runs/signoff_s7.rst; whole run w4, runs/signoff_w4.rst) |
 | 2.1 | m5, four RTL faults mended, macro clock pins within their domains | 3a3e9ce | `make gds` | s9, runs/signoff_s9.rst (whole run w6 on 76547d9, runs/signoff_w6.rst; w5 on m4 failed on one hold endpoint, runs/signoff_w5.rst) |
-| 2.2 | k12, the marker lock's search mended, lockup latches within their domain | not yet released (whole run w10 on 218a467) | `make gds` | not run (whole run w10, runs/signoff_w10.rst; w9 on k11 failed on one clock slew item, runs/signoff_w9.rst; w8 on k9 passed, but k9 misses the present clock check, runs/signoff_w8.rst; w7 on k7 was stopped, runs/signoff_w7.rst) |
+| 2.2 | k12, the marker lock's search mended, lockup latches within their domain | ceccb6c | `make gds` | s10, runs/signoff_s10.rst (whole run w10 on 218a467, runs/signoff_w10.rst; w9 on k11 failed on one clock slew item, runs/signoff_w9.rst; w8 on k9 passed, but k9 misses the present clock check, runs/signoff_w8.rst; w7 on k7 was stopped, runs/signoff_w7.rst) |
 
 The release runs gave `SIGNOFF PASS` with nothing pending, on a clean clone of the release commit beside the locked
 limits, and the project's own checks passed on the same layout. Release 2.1's clock tree check took the lockup latches
